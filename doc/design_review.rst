@@ -1,0 +1,174 @@
+Gila-TPG design review
+======================
+
+The plan was reviewed twice against the requirements by working concrete
+cases through it (R1 to R10 in the first review, R11 to R14 in the second),
+and every fault found is listed below with the fix that the Gila-TPG
+specification now carries and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A map that sends the 16 sources of bank rows 0 and 1 to the upper
+       slots, or its mirror, puts 704 crossbar nets and about 80 table-bus
+       nets across the 250 um band between rows 1 and 2. The band offers
+       about 610 vertical tracks after straps and derating.
+     - high
+     - One 300 um exit channel between bank rows 1 and 2, with the crossbar
+       beside it in the middle of a 300 um band. Sources flow towards the
+       middle and no cut carries more than about 450 nets (specification,
+       sections Floorplan and Budgets).
+     - planned: first top-level global route, with its congestion map and
+       overflow count, and the floorplan check ``scripts/check_floorplan``
+   * - R2
+     - The 120 um north strip (about 370 usable tracks) was the only way in
+       for about 600 nets: 352 slot bits, 66 primitive wires, up to 144
+       configuration wires and the test signals.
+     - high
+     - Partitions of the same area reshaped to 650 x 480 um, 200 um strips,
+       one configuration write bus shared by the four partitions, and
+       ``tp_data[31:0]`` placed next to the corner of the notch
+       (specification, sections Floorplan and Configuration and the trigger
+       mask).
+     - planned: first top-level global route (strip congestion), and
+       ``scripts/check_floorplan`` for strip widths and pin sides
+   * - R3
+     - The slave accepts AW and W of a table write at an ``aclk`` edge, then
+       ``rst_n`` falls. The reset cleared the clock divider, ``aclk_out``
+       stopped and the slave went idle, while the master, not in reset,
+       waited for BVALID indefinitely.
+     - high
+     - ``aclk`` is gated from ``bx_phase`` and no reset touches the gate.
+       ``aclk_out`` is removed. During a core reset the slave accepts
+       nothing new and answers every transfer it had accepted
+       (specification, sections Clocks and crossings and Resets).
+     - planned: testbench reset run
+   * - R4
+     - The divider started at the synchronized release of ``rst_n``. A
+       release inside the synchronizer's window shifted every crossing by
+       one core cycle from one reset to the next, and word 1 of links framed
+       by the bunch clock was then read as ADC codes.
+     - medium
+     - The crossing phase is taken from ``bx_phase`` (specification, section
+       Clocks and crossings).
+     - planned: testbench reset run
+   * - R5
+     - ``rst_n`` falling in the word 1 cycle cleared ``tp_valid`` after word
+       0 had left. ``axi_rst_n`` falling inside the setup window of a map
+       write could leave the map register half written.
+     - medium
+     - Both resets are synchronized and assert and release on clock edges.
+       The output stage applies the core reset only at crossing boundaries,
+       and a register write is done whole or not at all (specification,
+       section Resets).
+     - planned: testbench reset run
+   * - R6
+     - Slot 22 remapped from source 9 to source 17 between crossings n and
+       n+1 gave tower 5 primitives built from both channels with
+       ``tp_valid`` high. Swapping two slots took two writes, with a mixed
+       map in between.
+     - medium
+     - Tables, map and partition configuration are written only while the
+       trigger is masked, and get SLVERR otherwise. Zero primitives follow
+       the unmasking until every crossing in a primitive's window used the
+       new map (specification, section Configuration and the trigger mask).
+     - planned: testbench map and configuration run
+   * - R7
+     - One depth with charges 10, 60, 25 and 5 in crossings n-1 to n+2 peaks
+       at n with a sum of 85. A CRC error at n forced its charges to zero
+       and moved the peak to n+1 with 30.
+     - medium
+     - The aligner's flag travels with the crossing as ``slot_error``, and a
+       primitive whose window holds a flagged crossing is sent as zero
+       (window corrected by R12, specification, sections Link words and
+       Tower arithmetic).
+     - planned: testbench link error run, and the reference model's cases
+   * - R8
+     - The link input register reloads at E2 and the word 1 register at E3,
+       but code[0] was used at E3 and the TDC at E4. Lanes 2 and 3 took the
+       next crossing's code[0], and every TDC went with the next crossing.
+     - medium
+     - A side pipeline carries code[0], the TDC and the aligner's flag to E4
+       (specification, section Pipeline).
+     - planned: testbench route run, with codes whose bit 0 and TDC change
+       every crossing
+   * - R9
+     - An isolated pulse of 200 in crossing n gives equal two-sample sums at
+       n-1 and n, so the peak finder reported the energy twice or not at
+       all. At n-1 the sum was scaled by the factor of a pedestal code.
+     - medium
+     - The peak is found on uncorrected sums with U(n) >= U(n-1) and
+       U(n) > U(n+1), and the corrected energy at the peak is reported
+       (specification, section Tower arithmetic).
+     - planned: model unit tests, and the testbench pulse run
+   * - R10
+     - Read data settles after the falling edge and must reach its register
+       by the next rising edge. The 2 KB macro has a typical view only, and
+       the 1 KB macro of the same compiler reads much slower in its 100 C
+       view.
+     - medium
+     - No structural fix, because the macro holds its data only until just
+       after the next rising edge. Read registers are placed beside the dout
+       pins and the read-path figures are marked as estimates
+       (specification, sections Floorplan and Budgets).
+     - planned: sign-off timing of the read path with a 10% derate on the
+       typical view, and a project check against an estimated slow view of
+       the macro if one can be made from the kit's netlist, else a listed
+       weakness
+   * - R11
+     - With each bank clocked 1 ns ahead of its read registers, the read
+       data is gone before the registers capture it, because the macro holds
+       it only until just after its next rising edge. STA launches the read
+       data from the falling edge and reports half a cycle of hold slack,
+       and a zero-skew simulation passes.
+     - high
+     - No clock advance. Each read register is clocked no later than its
+       bank (specification, section Floorplan), which leaves about 4.8 ns
+       for wire (section Budgets).
+     - planned: project check after clock tree synthesis that compares each
+       bank's clock-pin arrival with that of its read registers at both
+       corners (not built yet)
+   * - R12
+     - With U(n) = q(n) + q(n+1) and a peak test on U(n-1) to U(n+1),
+       primitive n depends on crossings n-1 to n+2, but the plan checked
+       n-2 to n+1. For q(9..13) = 0, 10, 20, 100, 0 the sums U(9..12) are
+       10, 30, 120, 100 with the peak at 11. A CRC error at 12 forces q(12)
+       to zero, so U(10) = 30 and U(11) = 20, and crossing 10 becomes a
+       false peak whose window 8 to 11 holds no flag.
+     - high
+     - Suppression window n-1 to n+2 (specification, section Tower
+       arithmetic).
+     - planned: reference model unit test with a flagged crossing at each
+       position n-2 to n+3, and the testbench link error run
+   * - R13
+     - A table read while the trigger runs had no defined outcome, and port 0
+       has no free cycle then (lane 0 in one cycle, lane 2 in the other). A
+       read that steals a cycle corrupts one channel, and a read that waits
+       for the mask hangs the master.
+     - medium
+     - A table read while the trigger runs gets SLVERR without accessing
+       port 0. Transfers are served one at a time, so a write that clears
+       the mask cannot overtake an accepted table access (interface
+       description, section AXI4-Lite behaviour).
+     - planned: testbench run of writes and reads while running
+   * - R14
+     - With ``aclk`` edges at 0 and 24.95 ns and ready high from 0, the core
+       reset synchronized on ``clk`` can assert at 12.475 ns and the
+       handshake still completes at 24.95 ns, one core cycle into the reset.
+       Gating ready with the core reset leaves 12.475 ns before the ``aclk``
+       edge against a 12.5 ns output budget.
+     - high
+     - The synchronized request reaches the AXI slave first, which stops
+       accepting at the next ``aclk`` edge. The core reset asserts only at an
+       ``aclk`` edge with no accepted transfer outstanding, which the
+       16-cycle minimum of ``rst_n`` includes (specification, section
+       Resets).
+     - planned: testbench reset run, asserting ``rst_n`` in each cycle of an
+       AXI write and of a read
