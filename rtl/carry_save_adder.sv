@@ -1,0 +1,19 @@
+module carry_save_adder #(
+    parameter int WIDTH = 8
+) (
+    input  logic [WIDTH-1:0] a,
+    input  logic [WIDTH-1:0] b,
+    input  logic [WIDTH-1:0] c,
+    output logic [WIDTH-1:0] sum,
+    output logic [WIDTH-1:0] carry
+);
+
+    // carry comes out shifted into place, so the top bit's carry is dropped
+    // and callers size WIDTH for the full result
+    logic [WIDTH-2:0] majority;
+
+    assign sum = a ^ b ^ c;
+    assign majority = (a[WIDTH-2:0] & b[WIDTH-2:0]) | (a[WIDTH-2:0] & c[WIDTH-2:0]) | (b[WIDTH-2:0] & c[WIDTH-2:0]);
+    assign carry = {majority, 1'b0};
+
+endmodule
