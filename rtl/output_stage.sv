@@ -1,0 +1,28 @@
+module output_stage (
+    input  logic         clk,
+    input  logic         bx_q,
+    input  logic         core_rst,
+    input  logic [127:0] pair_tp_data,
+    input  logic [3:0]   pair_tp_valid,
+    output logic [63:0]  tp_data,
+    output logic         tp_valid
+);
+
+    // word 0 at E19 from partitions 0 and 1, word 1 at E20 from partitions 2 and 3
+    always_ff @(posedge clk) begin
+        if (bx_q) begin
+            tp_data <= pair_tp_data[63:0];
+        end else begin
+            tp_data <= pair_tp_data[127:64];
+        end
+    end
+
+    // Valid and its reset load only with word 0, so that both words of a
+    // crossing are marked or neither.
+    always_ff @(posedge clk) begin
+        if (bx_q) begin
+            tp_valid <= &pair_tp_valid && !core_rst;
+        end
+    end
+
+endmodule

@@ -1,0 +1,38 @@
+module slot_register (
+    input  logic         clk,
+    input  logic         bx_q,
+    input  logic         core_rst,
+    input  logic         scan_en,
+    input  logic [175:0] slot_in,
+    input  logic         crossing_valid,
+    input  logic         crossing_error,
+    output logic [175:0] slot_data,
+    output logic         slot_valid,
+    output logic         slot_error
+);
+
+    logic slot_clk;
+
+    // slot registers at E6
+    clock_gate u_slot_gate (
+        .clk        (clk),
+        .enable     (!bx_q),
+        .test_enable(scan_en),
+        .gated_clk  (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+        slot_data <= slot_in;
+        slot_error <= crossing_error;
+    end
+
+    // valid pulse in the cycle before E7
+    always_ff @(posedge clk) begin
+        if (core_rst) begin
+            slot_valid <= 1'b0;
+        end else begin
+            slot_valid <= !bx_q && crossing_valid;
+        end
+    end
+
+endmodule

@@ -1,0 +1,62 @@
+module table_access (
+    input  logic         clk,
+    input  logic         bx_q,
+    input  logic         core_rst,
+    input  logic         tbl_req,
+    input  logic         tbl_write,
+    input  logic [2:0]   tbl_bank,
+    input  logic [8:0]   tbl_addr,
+    input  logic [31:0]  tbl_wdata,
+    input  logic [3:0]   tbl_wstrb,
+    output logic         tbl_done,
+    output logic [31:0]  tbl_rdata,
+    output logic [7:0]   table_select,
+    output logic         table_write,
+    output logic [8:0]   table_addr,
+    output logic [31:0]  table_wdata,
+    output logic [3:0]   table_wstrb,
+    input  logic [255:0] read_a,
+    input  logic [255:0] read_b
+);
+
+    logic [2:0] bank;
+    logic [1:0] pending;
+    logic       from_read_b;
+
+    // request register
+    always_ff @(posedge clk) begin
+        if (tbl_req) begin
+            bank <= tbl_bank;
+            table_write <= tbl_write;
+            table_addr <= tbl_addr;
+            table_wdata <= tbl_wdata;
+            table_wstrb <= tbl_wstrb;
+        end
+    end
+
+    // port 0 in the cycle after the request, done three cycles after it
+    always_ff @(posedge clk) begin
+        if (core_rst) begin
+            table_select <= '0;
+            pending <= '0;
+            tbl_done <= 1'b0;
+        end else begin
+            for (int b = 0; b < 8; b++) begin
+                table_select[b] <= tbl_req && tbl_bank == 3'(b);
+            end
+            pending <= {pending[0], tbl_req};
+            tbl_done <= pending[1];
+        end
+    end
+
+    // The port 0 word is taken from read register A or B, whichever loads on
+    // the edge after the bank latched the address.
+    always_ff @(posedge clk) begin
+        if (pending[1]) begin
+            from_read_b <= bx_q;
+        end
+    end
+
+    assign tbl_rdata = from_read_b ? read_b[32*bank +: 32] : read_a[32*bank +: 32];
+
+endmodule
