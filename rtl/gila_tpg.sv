@@ -744,7 +744,8 @@ module gila_tpg (
         .clk            (clk),
         .bx_q           (bx_q),
         .core_rst       (core_rst),
-        .pair_tp_data      (pair_tp_data),
+        .mask           (mask),
+        .pair_tp_data   (pair_tp_data),
         .pair_tp_valid(pair_tp_valid),
         .tp_data        (tp_data),
         .tp_valid       (tp_valid)

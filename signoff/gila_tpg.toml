@@ -1,0 +1,37 @@
+include = "signoff/gila_tpg.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/gila_tpg/results/1_synth.v"
+odb = "build/gila_tpg/results/6_final.odb"
+gds = "build/gila_tpg/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gila_tpg/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gila_tpg/shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[macro]]
+name = "tower_pair"
+lef = "build/tower_pair/views/tower_pair.lef"
+gds = "build/tower_pair/results/6_final.gds"
+lib = { slow = "build/tower_pair/views/tower_pair_ss.lib", typical = "build/tower_pair/views/tower_pair_tt.lib", fast = "build/tower_pair/views/tower_pair_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in[0]", "scan_out[0]"]
+stage = "layout"
+reason = "the top's own scan flops and chain are put in by the flow after synthesis"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each sampled by a two-stage synchronizer"
