@@ -1,0 +1,73 @@
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+export NUM_CORES ?= 4
+
+STAGE := flow/common/stage.sh
+KIT := build/kit
+
+.PHONY: all kit ci-flow
+all: tower_pair-place
+
+# run-time copies of the SRAM views
+kit:
+	flow/common/kit_views.sh $(KIT)
+
+# stages of one level, each kept while the content of its inputs is unchanged
+define level_rules
+.PHONY: $(1)-synth $(1)-floorplan $(1)-global_place $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-abstract $(1)-clean
+
+$(1)-synth: $$($(1)_synth_prerequisites)
+	$(STAGE) $(1) synth - $$($(1)_synth_inputs)
+
+$(1)-floorplan: $(1)-synth
+	$(STAGE) $(1) floorplan synth $$($(1)_floorplan_inputs)
+
+$(1)-global_place: $(1)-floorplan
+	$(STAGE) $(1) global_place floorplan $$($(1)_global_place_inputs)
+
+$(1)-place: $(1)-global_place
+	$(STAGE) $(1) place global_place $$($(1)_place_inputs)
+
+$(1)-cts: $(1)-place
+	$(STAGE) $(1) cts place $$($(1)_cts_inputs)
+
+$(1)-route: $(1)-cts
+	$(STAGE) $(1) route cts $$($(1)_route_inputs)
+
+$(1)-final: $(1)-route
+	$(STAGE) $(1) final route $$($(1)_final_inputs)
+
+$(1)-abstract: $(1)-$$($(1)_abstract_stage)
+	flow/common/abstract.sh $(1) $$($(1)_abstract_source) slow
+	flow/common/abstract.sh $(1) $$($(1)_abstract_source) fast
+
+$(1)-clean:
+	rm -rf build/$(1)/results build/$(1)/logs build/$(1)/reports build/$(1)/objects build/$(1)/stamps build/$(1)/abstract
+endef
+
+tower_pair_synth_inputs := \
+  flow/tower_pair/config.mk \
+  constraints/tower_pair/flow.sdc \
+  constraints/tower_pair/interface.sdc
+tower_pair_floorplan_inputs := \
+  flow/tower_pair/pins.tcl \
+  flow/tower_pair/pdn.tcl \
+  flow/tower_pair/floorplan.tcl \
+  flow/common/scan.tcl
+tower_pair_global_place_inputs := \
+  flow/tower_pair/global_place.tcl \
+  flow/common/scan.tcl \
+  flow/common/checks.tcl
+tower_pair_place_inputs := flow/common/padding.tcl
+tower_pair_cts_inputs := flow/common/padding.tcl flow/common/post_cts.tcl
+tower_pair_route_inputs := flow/common/padding.tcl
+tower_pair_final_inputs :=
+tower_pair_abstract_stage := place
+tower_pair_abstract_source := 3_place
+
+$(eval $(call level_rules,tower_pair))
+
+# the partition through global placement, with the flow's checks fatal
+ci-flow: tower_pair-global_place
+
+-include flow/gila_tpg/gila_tpg.mk

@@ -1,0 +1,22 @@
+#!/usr/bin/env bash
+# Timing view and LEF of a level for the level above, one corner a session,
+# because with several corners loaded every view gets the slow corner's
+# clock-to-output.
+set -euo pipefail
+
+level=$1
+source=$2
+corner=$3
+
+mkdir -p "build/$level/abstract"
+make --no-print-directory -f "$FLOW_HOME/Makefile" \
+    DESIGN_CONFIG="$PWD/flow/$level/config.mk" \
+    WORK_HOME="$PWD/build/$level" \
+    NUM_CORES="${NUM_CORES:-4}" \
+    CORNERS="$corner" \
+    ABSTRACT_SOURCE="$source" \
+    ABSTRACT_DIR="$PWD/build/$level/abstract" \
+    MODE_SDC="$PWD/constraints/$level/func.sdc" \
+    RUN_SCRIPT="$PWD/flow/common/abstract.tcl" \
+    RUN_LOG_NAME_STEM="abstract_$corner" \
+    run

@@ -1,0 +1,2 @@
+# conb_1 abutting some cells breaks npc.2
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

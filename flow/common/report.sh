@@ -1,0 +1,18 @@
+#!/usr/bin/env bash
+# Timing of one saved stage in one mode, both corners in one session.
+set -euo pipefail
+
+level=$1
+source=$2
+mode=$3
+
+mkdir -p "build/$level/reports"
+make --no-print-directory -f "$FLOW_HOME/Makefile" \
+    DESIGN_CONFIG="$PWD/flow/$level/config.mk" \
+    WORK_HOME="$PWD/build/$level" \
+    NUM_CORES="${NUM_CORES:-4}" \
+    REPORT_SOURCE="$source" \
+    MODE_SDC="$PWD/constraints/$level/$mode.sdc" \
+    RUN_SCRIPT="$PWD/flow/common/report_timing.tcl" \
+    RUN_LOG_NAME_STEM="timing_${source}_$mode" \
+    run

@@ -1,0 +1,127 @@
+# Flops are swapped for their scan twins (sky130_fd_sc_hd__dfxtp_1 to
+# sdfxtp_1, edfxtp_1 to sedfxtp_1) by recreating each instance, because odb
+# refuses swapMaster between masters with different pin counts.
+proc scan_replace_flops { scan_enable_port } {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set scan_enable [[$block findBTerm $scan_enable_port] getNet]
+    set count 0
+
+    foreach inst [$block getInsts] {
+        set master_name [[$inst getMaster] getName]
+        if {![regexp {^sky130_fd_sc_hd__(e?df[a-z]+_[0-9]+)$} $master_name -> flop]} {
+            continue
+        }
+        if {[regexp {n_[0-9]+$} $flop]} {
+            error "falling-edge flop [$inst getName] would need a lockup latch in the chain"
+        }
+        set scan_master [$db findMaster sky130_fd_sc_hd__s$flop]
+        if {$scan_master eq "NULL"} {
+            error "no scan twin for $master_name ([$inst getName])"
+        }
+
+        set name [$inst getName]
+        set connections {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL"} {
+                lappend connections [[$iterm getMTerm] getName] $net
+            }
+        }
+        odb::dbInst_destroy $inst
+
+        set scan_inst [odb::dbInst_create $block $scan_master $name]
+        foreach {pin net} $connections {
+            [$scan_inst findITerm $pin] connect $net
+        }
+        [$scan_inst findITerm SCE] connect $scan_enable
+        incr count
+    }
+    puts "scan: $count flops replaced by scan flops"
+}
+
+# A port buffer from buffer_ports may sit between a port and the chain.
+proc chain_net { port_name } {
+    set net [[[ord::get_db_block] findBTerm $port_name] getNet]
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+        return $net
+    }
+    set inst [[lindex $iterms 0] getInst]
+    if {![string match {sky130_fd_sc_hd__*buf_*} [[$inst getMaster] getName]]} {
+        return $net
+    }
+    foreach iterm [$inst getITerms] {
+        set other [$iterm getNet]
+        if {$other ne "NULL" && $other ne $net && [$other getSigType] eq "SIGNAL"} {
+            return $other
+        }
+    }
+    return $net
+}
+
+# One chain by location: columns of scan flops, up the first and down the
+# next, from the south-west corner to the south-east corner. An even number
+# of columns ends the chain at the bottom, next to scan_out.
+proc scan_stitch { scan_in_port scan_out_port } {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set core_width [expr {[$core xMax] - [$core xMin]}]
+    set columns [expr {2 * max(1, round([ord::dbu_to_microns $core_width] / 40.0))}]
+    set column_width [expr {double($core_width) / $columns}]
+
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {![string match {sky130_fd_sc_hd__s*df*} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set column [expr {min($columns - 1, int(($x - [$core xMin]) / $column_width))}]
+        set key [expr {$column % 2 == 0 ? $y : -$y}]
+        lappend flops [list $column $key $inst]
+    }
+    set flops [lsort -integer -index 1 $flops]
+    set flops [lsort -integer -index 0 $flops]
+    if {[llength $flops] == 0} {
+        error "no scan flops to stitch"
+    }
+
+    set previous [chain_net $scan_in_port]
+    foreach flop $flops {
+        set inst [lindex $flop 2]
+        set scan_data [$inst findITerm SCD]
+        if {[$scan_data getNet] ne "NULL"} {
+            error "[$inst getName] is already on a chain"
+        }
+        $scan_data connect $previous
+        set previous [[$inst findITerm Q] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
+            [$inst findITerm Q] connect $previous
+        }
+    }
+
+    # the last flop drives scan_out in place of the tie that held it low
+    set out_net [chain_net $scan_out_port]
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set tie [$iterm getInst]
+            $iterm disconnect
+            if {[[$tie getMaster] getName] eq "sky130_fd_sc_hd__conb_1"
+                && [[$tie findITerm HI] getNet] eq "NULL"} {
+                odb::dbInst_destroy $tie
+            }
+        }
+    }
+    foreach iterm [$out_net getITerms] {
+        $iterm connect $previous
+    }
+    foreach bterm [$out_net getBTerms] {
+        $bterm connect $previous
+    }
+    odb::dbNet_destroy $out_net
+
+    puts "scan: chain of [llength $flops] flops in $columns columns"
+}

@@ -1,0 +1,76 @@
+#!/usr/bin/env bash
+# Runs one stage of a level through ORFS, unless the content of its inputs
+# and of every earlier stage is unchanged since the last run.
+set -euo pipefail
+
+level=$1
+stage=$2
+previous=$3
+shift 3
+
+work=build/$level
+stamps=$work/stamps
+results=$work/results/sky130hd/$level/base
+mkdir -p "$stamps"
+
+orfs() {
+    make --no-print-directory -f "$FLOW_HOME/Makefile" \
+        DESIGN_CONFIG="$PWD/flow/$level/config.mk" \
+        WORK_HOME="$PWD/$work" \
+        NUM_CORES="${NUM_CORES:-4}" "$@"
+}
+
+inputs=("$@")
+if [ "$stage" = synth ]; then
+    read -r -a rtl <<< "$(orfs print-VERILOG_FILES | sed 's/^VERILOG_FILES: //')"
+    inputs+=("${rtl[@]}")
+fi
+
+case $stage in
+    synth)        output=1_synth.odb ;;
+    floorplan)    output=2_floorplan.odb ;;
+    global_place) output=3_3_place_gp.odb ;;
+    place)        output=3_place.odb ;;
+    cts)          output=4_cts.odb ;;
+    route)        output=5_route.odb ;;
+    final)        output=6_final.gds ;;
+    *) echo "unknown stage $stage" >&2; exit 2 ;;
+esac
+
+hash=$(
+    {
+        if [ "$previous" != - ]; then cat "$stamps/$previous.sha256"; fi
+        if [ "$stage" = synth ]; then openroad -version; yosys -V; fi
+        for file in "${inputs[@]}"; do
+            echo "$file"
+            sha256sum < "$file"
+        done
+    } | sha256sum | cut -d' ' -f1
+)
+
+if [ -f "$stamps/$stage.sha256" ] && [ -f "$results/$output" ] &&
+    [ "$(cat "$stamps/$stage.sha256")" = "$hash" ]; then
+    echo "$level $stage: inputs unchanged, kept"
+    exit 0
+fi
+rm -f "$stamps/$stage.sha256"
+
+case $stage in
+    synth)
+        rm -f "$results/clock_period.txt"
+        orfs do-yosys-canonicalize do-yosys do-1_synth ;;
+    floorplan)
+        orfs do-floorplan ;;
+    global_place)
+        orfs do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp ;;
+    place)
+        orfs do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc ;;
+    cts)
+        orfs do-cts ;;
+    route)
+        orfs do-route ;;
+    final)
+        orfs do-finish do-gds ;;
+esac
+
+echo "$hash" > "$stamps/$stage.sha256"

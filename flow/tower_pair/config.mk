@@ -1,0 +1,56 @@
+export DESIGN_NAME = tower_pair
+export DESIGN_NICKNAME = tower_pair
+export PLATFORM = sky130hd
+
+PROJECT_HOME := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+LEVEL_HOME := $(PROJECT_HOME)/flow/tower_pair
+COMMON_HOME := $(PROJECT_HOME)/flow/common
+SC_LIB_HOME := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+# synthesis
+export VERILOG_FILES = $(addprefix $(PROJECT_HOME)/rtl/, \
+  tower_pair.sv \
+  config_registers.sv \
+  tower.sv \
+  depth.sv \
+  energy_fraction.sv \
+  peak_finder.sv \
+  et_compress.sv \
+  carry_save_adder.sv \
+  carry_select_adder.sv)
+export SDC_FILE = $(PROJECT_HOME)/constraints/tower_pair/flow.sdc
+export LEVEL_SDC = $(SDC_FILE)
+
+# Hierarchy is kept so that equal registers of the two towers stay apart.
+# The stock ABC script and adder map are kept: ABC_AREA with -noabc and no
+# adder map took this RTL from 12,658 cells (165,000 um2) to 41,208 cells
+# (230,000 um2), more than the outline holds.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(SC_LIB_HOME)/sky130_fd_sc_hd__ss_100C_1v60.lib
+export FAST_LIB_FILES = $(SC_LIB_HOME)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+
+# floorplan
+export DIE_AREA = 0 0 650 480
+export CORE_AREA = 5.52 5.44 644.48 474.56
+export MAX_ROUTING_LAYER = met4
+export PDN_TCL = $(LEVEL_HOME)/pdn.tcl
+export FOOTPRINT_TCL = $(LEVEL_HOME)/pins.tcl
+export POST_FLOORPLAN_TCL = $(LEVEL_HOME)/floorplan.tcl
+
+# placement
+export PLACE_DENSITY = 0.64
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_HOME)/global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(COMMON_HOME)/padding.tcl
+
+# clock tree
+export PRE_CTS_TCL = $(COMMON_HOME)/padding.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_HOME)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON_HOME)/padding.tcl
