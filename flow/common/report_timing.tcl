@@ -12,6 +12,10 @@ if {[info exists ::clock_tree_built]} {
     set_propagated_clock [all_clocks]
 }
 
+if {[info exists ::clock_tree_built]} {
+    report_clock_skew -setup -digits 3
+    report_clock_min_period
+}
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3

@@ -53,4 +53,4 @@ export POST_CTS_TCL = $(COMMON_HOME)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = $(COMMON_HOME)/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_HOME)/global_route.tcl

@@ -1,0 +1,5 @@
+run,level,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area um2,commit
+tower_pair-place-01,tower_pair,detailed placement,0.090,0.000,0.018,,,186740,
+tower_pair-atsize-01,tower_pair,detailed placement (failed DPL-0033),0.511,0.000,0.015,,,259680,
+tower_pair-place-02,tower_pair,detailed placement,0.623,0.000,0.016,,,186787,c8c2d4d
+tower_pair-cts-02,tower_pair,clock tree,0.394,0.000,0.073,,,194201,c8c2d4d
