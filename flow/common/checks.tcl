@@ -109,3 +109,19 @@ proc check_macros {} {
     }
     puts "check: [llength $macros] macros legal"
 }
+
+proc check_pins {} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    foreach bterm [$block getBTerms] {
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin]
+                    || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+                    error "pin [$bterm getName] lies outside the die"
+                }
+            }
+        }
+    }
+    puts "check: every pin lies inside the die"
+}

@@ -10,3 +10,4 @@ check_sdc_objects $::env(LEVEL_SDC)
 check_timing_setup
 check_supplies
 check_macros
+check_pins

@@ -47,6 +47,6 @@ set first [expr {round(($west - $track_offset) / $track_pitch)}]
 set index 0
 foreach pin $pin_order {
     set x [expr {$track_offset + ($first + round($index * $step)) * $track_pitch}]
-    place_pin -pin_name $pin -layer met2 -location [list $x 0] -pin_size {0.28 1.0}
+    place_pin -pin_name $pin -layer met2 -location [list $x 0.5] -pin_size {0.28 1.0}
     incr index
 }
