@@ -3,3 +3,5 @@ tower_pair-place-01,tower_pair,detailed placement,0.090,0.000,0.018,,,186740,
 tower_pair-atsize-01,tower_pair,detailed placement (failed DPL-0033),0.511,0.000,0.015,,,259680,
 tower_pair-place-02,tower_pair,detailed placement,0.623,0.000,0.016,,,186787,c8c2d4d
 tower_pair-cts-02,tower_pair,clock tree,0.394,0.000,0.073,,,194201,c8c2d4d
+tower_pair-place-03,tower_pair,detailed placement,0.582,0.000,0.015,,,186847,c951e7c
+tower_pair-cts-03,tower_pair,clock tree,0.360,0.000,0.067,,,194326,c951e7c
