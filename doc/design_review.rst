@@ -2,7 +2,8 @@ Gila-TPG design review
 ======================
 
 The plan was reviewed twice against the requirements by working concrete
-cases through it (R1 to R10 in the first review, R11 to R14 in the second),
+cases through it (R1 to R10 in the first review, R11 to R14 in the second, R15 found while
+the RTL was written),
 and every fault found is listed below with the fix that the Gila-TPG
 specification now carries and the test or run that covers it.
 
@@ -172,3 +173,16 @@ specification now carries and the test or run that covers it.
        Resets).
      - planned: testbench reset run, asserting ``rst_n`` in each cycle of an
        AXI write and of a read
+   * - R15
+     - The mask is set at cycle T while crossings looked up unmasked are
+       still in the partitions, whose primitives leave up to 18 cycles
+       later. A partition configuration write allowed from about T + 8
+       then changes the fraction registers while such a primitive is being
+       formed, and it leaves with ``tp_valid`` high, built from two
+       configurations.
+     - medium
+     - The output stage also sends zero primitives while the live mask is
+       set, so every primitive that could see a write made while masked is
+       zero (specification, section Configuration and the trigger mask).
+     - planned: testbench map and configuration run, writing the
+       configuration right after the mask is set

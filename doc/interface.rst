@@ -218,7 +218,9 @@ outside the map, gets SLVERR. A read with SLVERR returns zero.
 Writes to LAST_BX are ignored and answered OKAY. Bits that a register does
 not define read as zero and ignore writes. Status bits and the error counter
 are updated once per crossing, after the aligner's judgement, whatever the
-mask.
+mask. A fault that arrives in the cycle of a clearing write leaves its
+status bit set, and a flagged crossing in the cycle of a write to ERRORS
+leaves the count at one.
 
 .. list-table:: Partition configuration registers
    :header-rows: 1

@@ -137,7 +137,7 @@ The aligner judges each crossing. Link *L* is missing when ``linkL_valid`` is
 low in either cycle of the crossing. It has a CRC error when it is not
 missing and its CRC differs from the one computed. The crossing numbers
 mismatch when no link is missing and the four crossing numbers are not all
-equal. A crossing with any of these faults is flagged: its payload is forced
+equal, whether or not a CRC failed. A crossing with any of these faults is flagged: its payload is forced
 to zero (charge, factor and TDC) at the source registers, without a change of
 latency, and the fault is recorded in the status registers. The unit does not
 realign links. A link whose words arrive one cycle out of phase fails its CRC
@@ -272,7 +272,8 @@ holds its largest value without overflow.
 
 The peak finder works on the uncorrected tower sums. Crossing *n* is a peak
 when U(n) >= U(n-1) and U(n) > U(n+1), so an isolated pulse, a pair of equal
-neighbours and a plateau each give exactly one peak. The primitive of
+neighbours and a plateau each give exactly one peak. A plateau of U peaks on
+its last crossing. The primitive of
 crossing *n* is zero unless *n* is a peak. At a peak it is
 
 .. list-table::
@@ -362,7 +363,11 @@ at E1 and travels with each crossing as ``slot_error``, so the unit sends
 zero primitives while masked and, after the mask is cleared, until every
 crossing in a primitive's window was looked up with the new tables and map.
 A configuration write takes effect before the mask-clearing write that
-follows it, because the slave serves one transfer at a time. Status, the
+follows it, because the slave serves one transfer at a time. The output
+stage also sends zero primitives while the mask itself is set, because
+crossings looked up before the mask rose are still in the partitions for up
+to 18 cycles and could otherwise leave with a configuration written after
+it. Status, the
 error counter and the mask itself can be accessed at any time.
 
 The partition's configuration port is a write bus shared by all four
