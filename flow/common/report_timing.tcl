@@ -7,7 +7,11 @@ if {[string index $::env(REPORT_SOURCE) 0] >= 4} {
 }
 source $::env(MODE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[string index $::env(REPORT_SOURCE) 0] >= 5} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+    estimate_parasitics -placement
+}
 if {[info exists ::clock_tree_built]} {
     set_propagated_clock [all_clocks]
 }

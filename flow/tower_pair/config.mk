@@ -21,12 +21,15 @@ export VERILOG_FILES = $(addprefix $(PROJECT_HOME)/rtl/, \
 export SDC_FILE = $(PROJECT_HOME)/constraints/tower_pair/flow.sdc
 export LEVEL_SDC = $(SDC_FILE)
 
-# Hierarchy is kept so that equal registers of the two towers stay apart.
-# The stock ABC script and adder map are kept: ABC_AREA with -noabc and no
-# adder map took this RTL from 12,658 cells (165,000 um2) to 41,208 cells
-# (230,000 um2), more than the outline holds.
-export SYNTH_HIERARCHICAL = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
+# The arithmetic units keep their hierarchy, so that synthesis cannot merge
+# their registers across the towers, and the adders are flattened into them,
+# so that their constant operand bits propagate. Against full hierarchy this took the
+# netlist from 12,658 to 10,293 cells and 165,000 to 124,000 um2, at the same
+# placed slack. The stock ABC script and adder map are kept, because ABC_AREA
+# with -noabc and no adder map gave 41,208 cells and 230,000 um2, more than
+# the outline holds.
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_KEEP_MODULES = depth energy_fraction peak_finder et_compress
 
 # corners
 export CORNERS = slow fast
