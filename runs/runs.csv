@@ -5,3 +5,7 @@ tower_pair-place-02,tower_pair,detailed placement,0.623,0.000,0.016,,,186787,c8c
 tower_pair-cts-02,tower_pair,clock tree,0.394,0.000,0.073,,,194201,c8c2d4d
 tower_pair-place-03,tower_pair,detailed placement,0.582,0.000,0.015,,,186847,c951e7c
 tower_pair-cts-03,tower_pair,clock tree,0.360,0.000,0.067,,,194326,c951e7c
+tower_pair-route-03,tower_pair,detailed route,1.556,0.000,0.065,0,0,194603,c951e7c
+tower_pair-place-04,tower_pair,detailed placement,0.592,0.000,0.025,,,146972,e443777
+tower_pair-cts-04,tower_pair,clock tree,0.455,0.000,0.060,,,153532,e443777
+tower_pair-route-04,tower_pair,detailed route,1.545,0.000,0.096,0,0,153899,e443777
