@@ -1,0 +1,80 @@
+export DESIGN_NAME = gila_tpg
+export DESIGN_NICKNAME = gila_tpg
+export PLATFORM = sky130hd
+
+PROJECT_HOME := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+LEVEL_HOME := $(PROJECT_HOME)/flow/gila_tpg
+COMMON_HOME := $(PROJECT_HOME)/flow/common
+SC_LIB_HOME := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+KIT_HOME := $(PROJECT_HOME)/build/kit
+
+# hardened partition, from its abstract
+TOWER_PAIR_VIEWS ?= $(PROJECT_HOME)/build/tower_pair/abstract
+TOWER_PAIR_LEF ?= $(TOWER_PAIR_VIEWS)/tower_pair.lef
+TOWER_PAIR_SLOW_LIB ?= $(TOWER_PAIR_VIEWS)/tower_pair_slow.lib
+TOWER_PAIR_FAST_LIB ?= $(TOWER_PAIR_VIEWS)/tower_pair_fast.lib
+
+# table banks, typical view only, from the run-time copies of make kit
+SRAM_LEF ?= $(KIT_HOME)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+SRAM_LIB ?= $(KIT_HOME)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+
+export ADDITIONAL_LEFS = $(SRAM_LEF) $(TOWER_PAIR_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(TOWER_PAIR_SLOW_LIB)
+
+# synthesis
+export VERILOG_FILES = $(addprefix $(PROJECT_HOME)/rtl/, \
+  gila_tpg.sv \
+  clock_reset.sv \
+  axi_slave.sv \
+  reg_block.sv \
+  link_input.sv \
+  link_aligner.sv \
+  table_access.sv \
+  table_bank.sv \
+  bank_read.sv \
+  source_register.sv \
+  crossbar.sv \
+  slot_register.sv \
+  output_stage.sv \
+  clock_gate.sv \
+  sync_cell.sv)
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = tower_pair
+export SDC_FILE = $(PROJECT_HOME)/constraints/gila_tpg/flow.sdc
+export LEVEL_SDC = $(SDC_FILE)
+
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_AREA = 1
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(SC_LIB_HOME)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB) $(TOWER_PAIR_SLOW_LIB)
+export FAST_LIB_FILES = $(SC_LIB_HOME)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB) $(TOWER_PAIR_FAST_LIB)
+
+# floorplan
+export DIE_AREA = 0 0 3376 0 3376 1400 2036 1400 2036 2206 0 2206
+export CORE_AREA = $(DIE_AREA)
+export FOOTPRINT_TCL = $(LEVEL_HOME)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_HOME)/macro_place.tcl
+export TAPCELL_TCL = $(LEVEL_HOME)/tapcell.tcl
+export PDN_TCL = $(LEVEL_HOME)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(LEVEL_HOME)/floorplan.tcl
+export MAX_ROUTING_LAYER = met5
+
+# placement
+export PLACE_DENSITY = 0.55
+export SKIP_REPORT_METRICS = 1
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_HOME)/global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(COMMON_HOME)/padding.tcl
+
+# clock tree
+export PRE_CTS_TCL = $(COMMON_HOME)/padding.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_HOME)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON_HOME)/padding.tcl

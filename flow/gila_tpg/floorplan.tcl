@@ -1,0 +1,3 @@
+source flow/common/scan.tcl
+
+scan_replace_flops scan_en

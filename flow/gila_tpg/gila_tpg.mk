@@ -1,0 +1,41 @@
+gila_tpg_synth_prerequisites := kit tower_pair-abstract
+gila_tpg_synth_inputs := \
+  flow/gila_tpg/config.mk \
+  constraints/gila_tpg/flow.sdc \
+  constraints/gila_tpg/clocks.sdc \
+  constraints/gila_tpg/interface.sdc \
+  build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+  build/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+  build/tower_pair/abstract/tower_pair.lef \
+  build/tower_pair/abstract/tower_pair_slow.lib \
+  build/tower_pair/abstract/tower_pair_fast.lib
+gila_tpg_floorplan_inputs := \
+  flow/gila_tpg/regions.tcl \
+  flow/gila_tpg/pins.tcl \
+  flow/gila_tpg/macro_place.tcl \
+  flow/gila_tpg/tapcell.tcl \
+  flow/gila_tpg/pdn.tcl \
+  flow/gila_tpg/floorplan.tcl \
+  flow/common/scan.tcl
+gila_tpg_global_place_inputs := \
+  flow/gila_tpg/global_place.tcl \
+  flow/common/scan.tcl \
+  flow/common/checks.tcl
+gila_tpg_place_inputs := flow/common/padding.tcl
+gila_tpg_cts_inputs := flow/common/padding.tcl flow/common/post_cts.tcl
+gila_tpg_route_inputs := flow/common/padding.tcl
+gila_tpg_final_inputs :=
+gila_tpg_abstract_stage := place
+gila_tpg_abstract_source := 3_place
+
+$(eval $(call level_rules,gila_tpg))
+
+# floorplan and scan targets of both placed levels
+.PHONY: check-floorplan
+check-floorplan:
+	CHECK_LEVEL=tower_pair CHECK_CONFIG=flow/tower_pair/config.mk \
+	  CHECK_DB=build/tower_pair/results/sky130hd/tower_pair/base/3_3_place_gp.odb \
+	  openroad -no_init -exit scripts/check_floorplan.tcl
+	CHECK_LEVEL=gila_tpg CHECK_CONFIG=flow/gila_tpg/config.mk \
+	  CHECK_DB=build/gila_tpg/results/sky130hd/gila_tpg/base/3_3_place_gp.odb \
+	  openroad -no_init -exit scripts/check_floorplan.tcl
