@@ -312,8 +312,10 @@ The compression of E to ET is piecewise linear with truncation:
      - 255
 
 ``EF_THRESHOLDS`` is a parameter of ``tower_pair`` with a range of 2 to 6. It
-is set once, from the first synthesis, to bring the partition nearest 14,000
-cells. The instances take its default value.
+was set from the first syntheses to bring the partition nearest 14,000 cells,
+which six thresholds do (13,056 cells synthesized and 13,785 placed, run
+record ``ef-sweep`` of the partition), so its default is 6. The instances take
+the default value.
 
 Latency
 -------

@@ -1,5 +1,5 @@
 module tower_pair #(
-    parameter int EF_THRESHOLDS = 4
+    parameter int EF_THRESHOLDS = 6
 ) (
     input  logic         clk,
     input  logic         rst_n,

@@ -9,3 +9,4 @@ tower_pair-route-03,tower_pair,detailed route,1.556,0.000,0.065,0,0,194603,c951e
 tower_pair-place-04,tower_pair,detailed placement,0.592,0.000,0.025,,,146972,e443777
 tower_pair-cts-04,tower_pair,clock tree,0.455,0.000,0.060,,,153532,e443777
 tower_pair-route-04,tower_pair,detailed route,1.545,0.000,0.096,0,0,153899,e443777
+tower_pair-ef6-place,tower_pair,detailed placement,0.508,0.000,0.016,,,177978,e443777
