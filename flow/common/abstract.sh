@@ -8,11 +8,9 @@ level=$1
 source=$2
 corner=$3
 
+source flow/common/orfs.sh
 mkdir -p "build/$level/abstract"
-make --no-print-directory -f "$FLOW_HOME/Makefile" \
-    DESIGN_CONFIG="$PWD/flow/$level/config.mk" \
-    WORK_HOME="$PWD/build/$level" \
-    NUM_CORES="${NUM_CORES:-4}" \
+orfs "$level" \
     CORNERS="$corner" \
     ABSTRACT_SOURCE="$source" \
     ABSTRACT_DIR="$PWD/build/$level/abstract" \

@@ -8,7 +8,7 @@ source=$2
 picture=$3
 shift 3
 
-export PICTURE_ODB=build/$level/results/sky130hd/$level/base/$source.odb
+export PICTURE_ODB=build/$level/results/$source.odb
 export PICTURE_BOXES=build/$level/picture_$source.txt
 export PICTURE_GROUPS="$*"
 export PICTURE_PNG=$picture

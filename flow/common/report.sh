@@ -6,11 +6,8 @@ level=$1
 source=$2
 mode=$3
 
-mkdir -p "build/$level/reports"
-make --no-print-directory -f "$FLOW_HOME/Makefile" \
-    DESIGN_CONFIG="$PWD/flow/$level/config.mk" \
-    WORK_HOME="$PWD/build/$level" \
-    NUM_CORES="${NUM_CORES:-4}" \
+source flow/common/orfs.sh
+orfs "$level" \
     REPORT_SOURCE="$source" \
     MODE_SDC="$PWD/constraints/$level/$mode.sdc" \
     RUN_SCRIPT="$PWD/flow/common/report_timing.tcl" \

@@ -8,21 +8,14 @@ stage=$2
 previous=$3
 shift 3
 
-work=build/$level
-stamps=$work/stamps
-results=$work/results/sky130hd/$level/base
+source flow/common/orfs.sh
+stamps=build/$level/stamps
+results=build/$level/results
 mkdir -p "$stamps"
-
-orfs() {
-    make --no-print-directory -f "$FLOW_HOME/Makefile" \
-        DESIGN_CONFIG="$PWD/flow/$level/config.mk" \
-        WORK_HOME="$PWD/$work" \
-        NUM_CORES="${NUM_CORES:-4}" "$@"
-}
 
 inputs=("$@")
 if [ "$stage" = synth ]; then
-    read -r -a rtl <<< "$(orfs print-VERILOG_FILES | sed 's/^VERILOG_FILES: //')"
+    read -r -a rtl <<< "$(orfs "$level" print-VERILOG_FILES | sed 's/^VERILOG_FILES: //')"
     inputs+=("${rtl[@]}")
 fi
 
@@ -58,19 +51,19 @@ rm -f "$stamps/$stage.sha256"
 case $stage in
     synth)
         rm -f "$results/clock_period.txt"
-        orfs do-yosys-canonicalize do-yosys do-1_synth ;;
+        orfs "$level" do-yosys-canonicalize do-yosys do-1_synth ;;
     floorplan)
-        orfs do-floorplan ;;
+        orfs "$level" do-floorplan ;;
     global_place)
-        orfs do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp ;;
+        orfs "$level" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp ;;
     place)
-        orfs do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc ;;
+        orfs "$level" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc ;;
     cts)
-        orfs do-cts ;;
+        orfs "$level" do-cts ;;
     route)
-        orfs do-route ;;
+        orfs "$level" do-route ;;
     final)
-        orfs do-finish do-gds ;;
+        orfs "$level" do-finish do-gds ;;
 esac
 
 echo "$hash" > "$stamps/$stage.sha256"
