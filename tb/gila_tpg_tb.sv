@@ -862,10 +862,10 @@ module gila_tpg_tb;
             end
             REGION_STATUS: status_model &= ~data[8:0];
             REGION_ERRORS: errors_model = 0;
-            REGION_MAP: map_model[(address - MAP_BASE) / 4] = data[4:0];
+            REGION_MAP: map_model[address[6:2]] = data[4:0];
             REGION_PCFG: begin
-                partition = int'(address - PCFG_BASE) / 64;
-                register_number = (int'(address - PCFG_BASE) / 4) % 16;
+                partition = int'(address[7:6]);
+                register_number = int'(address[5:2]);
                 pcfg_model[partition][register_number] = data & pcfg_bits(register_number);
             end
             default: ;
@@ -938,10 +938,10 @@ module gila_tpg_tb;
                                    address, result.data));
                 return;
             end
-            REGION_MAP: expected = {27'b0, map_model[(address - MAP_BASE) / 4]};
+            REGION_MAP: expected = {27'b0, map_model[address[6:2]]};
             REGION_PCFG: begin
-                partition = int'(address - PCFG_BASE) / 64;
-                register_number = (int'(address - PCFG_BASE) / 4) % 16;
+                partition = int'(address[7:6]);
+                register_number = int'(address[5:2]);
                 expected = pcfg_model[partition][register_number];
                 known = register_number < 8 || ef_thresholds > 0;
             end
