@@ -58,7 +58,14 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=route",
+      "+test=tables",
+      "+test=resets",
+      "+test=link_errors",
+      "+test=config_writes",
+      "+test=pulses",
+      "+test=model_cases"
     ]
   },
   "spec": "doc/spec.rst",
