@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/gila_tpg/results/1_synth.v"
+synth = "build/gila_tpg/results/1_2_yosys.v"
 odb = "build/gila_tpg/results/6_final.odb"
 gds = "build/gila_tpg/results/6_final.gds"
 

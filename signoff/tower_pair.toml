@@ -2,7 +2,7 @@ include = "signoff/tower_pair.limits.toml"
 design = "designs/tower_pair.json"
 
 [files]
-synth = "build/tower_pair/results/1_synth.v"
+synth = "build/tower_pair/results/1_2_yosys.v"
 odb = "build/tower_pair/results/6_final.odb"
 gds = "build/tower_pair/results/6_final.gds"
 
@@ -19,3 +19,40 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops and the chain are put in by the flow after synthesis"
+
+[[timing.port]]
+name = ["slot_*"]
+modes = ["func"]
+input_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = ["tp_*"]
+modes = ["func"]
+output_ns = [0.0, 6.5]
+
+[[timing.port]]
+name = ["cfg_addr*"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["cfg_rdata*"]
+modes = ["func"]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20.0
