@@ -198,3 +198,123 @@ Exceptions
        timed.
 
 There are no false paths, multicycle paths or clock groups.
+
+Top level gila_tpg
+------------------
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Used by
+     - Clocks
+     - ``scan_en``, ``test_mode``
+   * - ``func.sdc``
+     - sign-off, functional mode
+     - ``clk`` 12.475 ns, ``aclk`` 24.95 ns
+     - 0 by case analysis
+   * - ``shift.sdc``
+     - sign-off, shift mode
+     - ``clk`` 50 ns
+     - 1 by case analysis
+   * - ``flow.sdc``
+     - the implementation flow
+     - ``clk`` 12.475 ns, ``aclk`` 24.95 ns
+     - free
+
+``clk`` is defined on its port. ``aclk`` is a generated clock on the output
+pin of the clock gate, ``u_aclk_gate/u_cell/GCLK``. The gate passes one core
+pulse at the first core edge of every crossing, so the clock is described by
+the edges of ``clk`` that it keeps: it rises with edge 1, falls with edge 2
+and rises again with edge 5, which gives a 24.95 ns period with a 6.24 ns
+high phase, in phase with the crossing start. Paths between ``clk`` and
+``aclk`` are then timed at one core period, as the specification requires.
+``func.sdc`` and ``flow.sdc`` both read the clocks from ``clocks.sdc`` and
+the port constraints from ``interface.sdc``. ``shift.sdc`` is complete in
+itself. In shift mode the clock gates are open, so ``aclk`` is ``clk`` itself
+and needs no clock of its own.
+
+Uncertainties, derates, drivers and loads are those of the partition. The
+banks have a typical view only, so their cells carry a 10% derate early and
+late (``set_timing_derate`` on the library cell
+``sky130_sram_2kbyte_1rw1r_32x512_8``). The kit gives the banks' address and
+write mask pins a 0.04 ns transition limit that no cell meets at the slow
+corner. The run-time copy of the view from ``make kit`` leaves it out, and
+those pins are held to the design's 1.0 ns limit instead.
+
+Port budgets in functional mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outside delays are those of the specification's limits. The inside
+figure is the period of the port's clock less the setup uncertainty and the
+outside delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside, max (ns)
+     - Inside (ns)
+   * - ``link*_data``, ``link*_valid``
+     - ``clk``
+     - 5.6
+     - 12.475 - 0.35 - 5.6 = 6.525
+   * - ``tp_data``, ``tp_valid``
+     - ``clk``
+     - 5.0
+     - 12.475 - 0.35 - 5.0 = 7.125
+   * - ``s_axi_*`` inputs and outputs
+     - ``aclk``
+     - 12.5
+     - 24.95 - 0.35 - 12.5 = 12.1
+   * - ``axi_rst_n``
+     - ``aclk``
+     - 5.6
+     - 24.95 - 0.35 - 5.6 = 19.0
+   * - ``bx_phase``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``
+     - ``clk``
+     - 5.6
+     - 6.525
+   * - ``scan_out``
+     - ``clk``
+     - 5.0
+     - 7.125
+
+Every minimum delay is 0 ns. ``axi_rst_n`` is given against ``aclk``
+because its synchronizer runs on ``aclk``. Both reset pins are asynchronous
+at the chip and are sampled by two-stage synchronizers, so their budgets only
+bound the first stage.
+
+Shift mode
+~~~~~~~~~~
+
+Every input and output has 20 ns outside in the 50 ns shift cycle, with a
+minimum of 0 ns.
+
+Exceptions
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Mode
+     - Reason
+   * - ``create_generated_clock aclk`` on ``u_aclk_gate/u_cell/GCLK``
+     - ``func``, flow
+     - The gate output is the only source of ``aclk``, and the generated
+       clock keeps its phase to ``clk`` exact.
+   * - ``set_case_analysis 0`` on ``scan_en`` and ``test_mode``
+     - ``func``
+     - The scan multiplexers select the functional data and the resets come
+       through their synchronizers.
+   * - ``set_case_analysis 1`` on ``scan_en`` and ``test_mode``
+     - ``shift``
+     - Every scan flop takes its scan input, the clock gates are open and
+       the synchronizers are bypassed, so only the shift paths are timed.
+
+There are no false paths, multicycle paths or clock groups at the top.

@@ -41,7 +41,7 @@ proc follow {net direction} {
     set next ""
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
-      if {![regexp {__(buf|clkbuf|inv|clkinv|dlygate|dlymetal)} [$master getName]]} {
+      if {![regexp {__(clk)?(buf|inv|dlybuf|dlygate|dlymetal)} [$master getName]]} {
         continue
       }
       if {$direction eq "load" && [$iterm isInputSignal]} {

@@ -66,6 +66,11 @@ export MAX_ROUTING_LAYER = met5
 
 # placement
 export PLACE_DENSITY = 0.55
+
+# The timing-driven passes of global placement each ran repair_design over
+# the whole top, and the first had not ended after five minutes. Timing is
+# repaired after placement instead.
+export GPL_TIMING_DRIVEN = 0
 export SKIP_REPORT_METRICS = 1
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_HOME)/global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(COMMON_HOME)/padding.tcl
