@@ -60,6 +60,21 @@ proc chain_net { port_name } {
     return $net
 }
 
+# Where buffer_ports left a scan port unbuffered, because the port had no
+# load or only a tie, a buffer is added at its pin.
+proc port_buffer { port_name input_net output_net } {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+    set buffer [odb::dbInst_create $block $master "${port_name}_buffer"]
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm X] connect $output_net
+
+    set pin [lindex [[$block findBTerm $port_name] getBPins] 0]
+    set box [lindex [$pin getBoxes] 0]
+    $buffer setLocation [$box xMin] [[$block getCoreArea] yMin]
+    $buffer setPlacementStatus PLACED
+}
+
 # One chain by location: columns of scan flops, up the first and down the
 # next, from the south-west corner to the south-east corner. An even number
 # of columns ends the chain at the bottom, next to scan_out.
@@ -89,6 +104,11 @@ proc scan_stitch { scan_in_port scan_out_port } {
     }
 
     set previous [chain_net $scan_in_port]
+    if {$previous eq [[$block findBTerm $scan_in_port] getNet]} {
+        set buffered [odb::dbNet_create $block "${scan_in_port}_buffered"]
+        port_buffer $scan_in_port $previous $buffered
+        set previous $buffered
+    }
     foreach flop $flops {
         set inst [lindex $flop 2]
         set scan_data [$inst findITerm SCD]
@@ -115,13 +135,14 @@ proc scan_stitch { scan_in_port scan_out_port } {
             }
         }
     }
-    foreach iterm [$out_net getITerms] {
-        $iterm connect $previous
+    if {$out_net eq [[$block findBTerm $scan_out_port] getNet]} {
+        port_buffer $scan_out_port $previous $out_net
+    } else {
+        foreach iterm [$out_net getITerms] {
+            $iterm connect $previous
+        }
+        odb::dbNet_destroy $out_net
     }
-    foreach bterm [$out_net getBTerms] {
-        $bterm connect $previous
-    }
-    odb::dbNet_destroy $out_net
 
     puts "scan: chain of [llength $flops] flops in $columns columns"
 }

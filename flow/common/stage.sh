@@ -30,7 +30,7 @@ case $stage in
     *) echo "unknown stage $stage" >&2; exit 2 ;;
 esac
 
-hash=$(
+input_hash() {
     {
         if [ "$previous" != - ]; then cat "$stamps/$previous.sha256"; fi
         if [ "$stage" = synth ]; then openroad -version; yosys -V; fi
@@ -39,7 +39,8 @@ hash=$(
             sha256sum < "$file"
         done
     } | sha256sum | cut -d' ' -f1
-)
+}
+hash=$(input_hash)
 
 if [ -f "$stamps/$stage.sha256" ] && [ -f "$results/$output" ] &&
     [ "$(cat "$stamps/$stage.sha256")" = "$hash" ]; then
@@ -66,4 +67,9 @@ case $stage in
         orfs "$level" do-finish do-gds ;;
 esac
 
-echo "$hash" > "$stamps/$stage.sha256"
+# an input edited while the stage ran leaves no stamp, so the next run redoes it
+if [ "$(input_hash)" = "$hash" ]; then
+    echo "$hash" > "$stamps/$stage.sha256"
+else
+    echo "$level $stage: inputs changed during the run, not stamped" >&2
+fi

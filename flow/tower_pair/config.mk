@@ -46,6 +46,10 @@ export POST_FLOORPLAN_TCL = $(LEVEL_HOME)/floorplan.tcl
 
 # placement
 export PLACE_DENSITY = 0.64
+
+# Repair aims 20% under the SDC's 1.0 ns transition limit, because the
+# routed slews read at sign-off came out up to 2% over it without a margin.
+export SLEW_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_HOME)/global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(COMMON_HOME)/padding.tcl
 
