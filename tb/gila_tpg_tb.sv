@@ -363,18 +363,49 @@ module gila_tpg_tb;
         return mask_new;
     endfunction
 
+    // The output stage zeroes every word 0 launched while the mask register is
+    // set, and word 1 with it. A CTRL write changes that register after its
+    // acceptance edge and before the edge that raises BVALID, so a word launched
+    // in between may take either value.
+    int live_old = 1;
+    int live_new = 1;
+    int live_from = NEVER;
+    int live_until = NEVER;
+    bit live_pending = 1'b0;
+
+    function automatic int live_mask_at(int launch_edge);
+        if (launch_edge <= live_from) return live_old;
+        if (launch_edge < live_until) return 2;
+        return live_new;
+    endfunction
+
+    function automatic void live_mask_accepted(logic [15:0] address, int accept_edge);
+        if (address == CTRL_ADDR && live_pending && live_from == NEVER) live_from = accept_edge + 1;
+    endfunction
+
     function automatic void mask_change_begin();
         mask_old = mask_at(edge_index);
         mask_from = edge_index;
         mask_until = NEVER;
         mask_new = 2;
         mask_register = 2;
+        live_old = live_mask_at(edge_index);
+        live_from = NEVER;
+        live_until = NEVER;
+        live_pending = 1'b1;
     endfunction
 
     function automatic void mask_change_end(int response_edge, int value);
         mask_until = response_edge + 2;
         mask_new = value;
         mask_register = value;
+    endfunction
+
+    function automatic void live_mask_end(int accept_edge, int response_edge, int value);
+        if (live_from == NEVER && accept_edge >= 0) live_from = accept_edge + 1;
+        live_until = response_edge - 1;
+        live_new = value;
+        live_pending = 1'b0;
     endfunction
 
     function automatic logic [31:0] pcfg_bits(int register_number);
@@ -399,6 +430,11 @@ module gila_tpg_tb;
         mask_until = fall_edge + 12;
         mask_new = 1;
         mask_register = 2;
+        live_old = live_mask_at(fall_edge);
+        live_from = fall_edge;
+        live_until = fall_edge + 13;
+        live_new = 1;
+        live_pending = 1'b0;
         default_configuration();
         status_model = '0;
         errors_model = 0;
@@ -540,6 +576,8 @@ module gila_tpg_tb;
         int           kind;
         logic [127:0] expected;
         bit           match;
+        int           launch;
+        int           live;
 
         index = crossing % RING;
         observed_ring[(crossing + 10) % RING] = seen;
@@ -552,6 +590,12 @@ module gila_tpg_tb;
         expected = expect_ring[index];
         if (expect_unknown_ring[index]) fail($sformatf("bench drove crossing %0d with a table word it never loaded",
                                                        crossing));
+
+        // mask at the launch of word 0
+        launch = 2*crossing + 20;
+        live = live_mask_at(launch);
+        if (live == 1) kind = EXPECT_ZERO;
+        else if (live == 2 && kind == EXPECT_VALUE) kind = EXPECT_EITHER;
         case (kind)
             EXPECT_ZERO: match = (seen === 128'h0);
             EXPECT_VALUE: match = (seen === expected);
@@ -559,8 +603,8 @@ module gila_tpg_tb;
         endcase
         checked_crossings++;
         if (!match) begin
-            fail($sformatf("tp_data of crossing %0d (word 0 at cycle %0d):%s%s", crossing, 2*crossing + 20,
-                           kind == EXPECT_ZERO ? " expected zero," : "",
+            fail($sformatf("tp_data of crossing %0d (word 0 at cycle %0d):%s%s", crossing, launch,
+                           kind != EXPECT_ZERO ? "" : live == 1 ? " expected zero with MASK set," : " expected zero,",
                            describe_lanes(kind == EXPECT_ZERO ? 128'h0 : expected, seen)));
         end else if (kind == EXPECT_VALUE) begin
             for (int tower = 0; tower < 8; tower++) if (expected[16*tower +: 16] != 0) checked_peaks++;
@@ -740,6 +784,7 @@ module gila_tpg_tb;
             if (aw_done && w_done && !was_accepted) begin
                 result.accepted = 1'b1;
                 result.accept_edge = edge_index + 1;
+                live_mask_accepted(job.address, result.accept_edge);
             end
             wait_aclk_drive();
             cycles++;
@@ -846,6 +891,8 @@ module gila_tpg_tb;
         region = address_region(address);
         if (region == REGION_CTRL) begin
             mask_change_end(result.response_edge, result.response == RESP_OKAY ? int'(data[0]) : mask_old);
+            live_mask_end(result.accept_edge, result.response_edge,
+                          result.response == RESP_OKAY ? int'(data[0]) : live_old);
             return;
         end
         if (result.response != RESP_OKAY) return;
@@ -992,9 +1039,11 @@ module gila_tpg_tb;
                 if (stage == 0) begin
                     first.accepted = 1'b1;
                     first.accept_edge = edge_index + 1;
+                    live_mask_accepted(job.address, first.accept_edge);
                 end else begin
                     second.accepted = 1'b1;
                     second.accept_edge = edge_index + 1;
+                    live_mask_accepted(job.second_address, second.accept_edge);
                 end
                 stage++;
                 aw_done = 1'b0;
@@ -1235,6 +1284,7 @@ module gila_tpg_tb;
         quiet_from = first_edge + 6;
         quiet_to = next_aclk_edge(fall + length) + 2;
         if (mask_register == 2) mask_change_end(NEVER - 4, 2);
+        if (live_pending) live_mask_end(-1, NEVER - 4, 2);
         wait_edge(fall + length);
         axi_rst_n = 1'b1;
         master_reset = 1'b0;
@@ -1950,6 +2000,101 @@ module gila_tpg_tb;
         axi_jitter = 1'b1;
         set_mask(1'b1);
         check_known_tables(16);
+        configuration_behind_mask();
+    endtask
+
+    // Pulses are in flight when the mask is set, and every TDC window and
+    // fraction is rewritten right behind the mask-setting write. No non-zero
+    // primitive may leave from the launch that sees the mask until the
+    // unmasking gap after the clearing write has passed.
+    task automatic configuration_behind_mask();
+        transfer_t   first;
+        transfer_t   second;
+        logic [15:0] address;
+        logic [31:0] value;
+        int          masked_from;
+        int          clear_accept;
+        int          held_to;
+        int          crossing;
+        int          index;
+        int          nonzero;
+        int          first_nonzero;
+        int          in_flight;
+        int          last_in_flight;
+        int          resumed;
+
+        axi_jitter = 1'b0;
+        set_mask(1'b0);
+        idle_pulse_permille = 300;
+        wait_crossings(12);
+
+        // mask and the first fraction back to back
+        address = pcfg_address(0, 8);
+        value = pcfg_model[0][8] ^ 32'h0000_8000;
+        mask_change_begin();
+        write_then_write(CTRL_ADDR, 32'h1, address, value, first, second);
+        if (first.response !== RESP_OKAY) fail("mask-setting write ahead of a fraction write was refused");
+        if (second.response !== RESP_OKAY) fail("fraction write right behind the mask-setting write was refused");
+        apply_write(CTRL_ADDR, 32'h1, 4'hF, first);
+        apply_write(address, value, 4'hF, second);
+        masked_from = live_until;
+
+        // every other fraction and window
+        for (int k = 0; k < ef_thresholds; k++)
+            for (int partition = 0; partition < 4; partition++)
+                if (k > 0 || partition > 0)
+                    axi_post(pcfg_address(partition, 8 + k), pcfg_model[partition][8 + k] ^ 32'h0000_8000);
+        for (int depth = 0; depth < 4; depth++)
+            for (int partition = 0; partition < 4; partition++)
+                axi_post(pcfg_address(partition, depth), random_window());
+        axi_wait_posted();
+        wait_crossings(4);
+        set_mask(1'b0);
+        clear_accept = live_from - 1;
+        held_to = clear_accept + 21;
+        wait_crossings(40);
+
+        // launches at edge 2c + 20, read back from the output rings
+        nonzero = 0;
+        first_nonzero = -1;
+        in_flight = 0;
+        last_in_flight = -1;
+        resumed = 0;
+        for (int launch = masked_from + masked_from % 2; launch <= held_to + 60; launch += 2) begin
+            crossing = (launch - 20) / 2;
+            index = crossing % RING;
+            if (observed_crossing[(crossing + 10) % RING] != crossing + 10) continue;
+            if (launch > held_to) begin
+                if (observed_ring[(crossing + 10) % RING] != 0) resumed++;
+                continue;
+            end
+            if (observed_ring[(crossing + 10) % RING] !== 128'h0) begin
+                if (nonzero == 0) first_nonzero = launch;
+                nonzero++;
+            end
+            if (expect_crossing[index] == crossing && expect_kind_ring[index] != EXPECT_ZERO
+                    && 2*crossing + 6 <= first.accept_edge + 1 && expect_ring[index] != 0) begin
+                in_flight++;
+                last_in_flight = launch;
+            end
+        end
+        $display("mask write accepted at cycle %0d and seen at the output from cycle %0d", first.accept_edge,
+                 masked_from);
+        $display("first fraction write accepted at cycle %0d, unmasking gap over after cycle %0d", second.accept_edge,
+                 held_to);
+        $display("%0d primitives looked up unmasked were zeroed, the last launched at cycle %0d", in_flight,
+                 last_in_flight);
+        $display("non-zero primitives: %0d before the gap was over, %0d after it", nonzero, resumed);
+        if (nonzero > 0)
+            fail($sformatf("%0d non-zero primitives left between cycles %0d and %0d, the first at cycle %0d", nonzero,
+                           masked_from, held_to, first_nonzero));
+        if (in_flight == 0) fail("no primitive looked up unmasked was still in flight when the mask was set");
+        if (resumed == 0) fail("no non-zero primitive left after the unmasking gap");
+
+        idle_pulse_permille = 60;
+        axi_jitter = 1'b1;
+        set_mask(1'b1);
+        check_registers(1'b1);
     endtask
 
     // isolated pulses, neighbours, plateaus, compression, TDC windows, fractions
