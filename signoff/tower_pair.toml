@@ -56,3 +56,6 @@ output_ns = [0.0, 20.0]
 name = ["*"]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20.0
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
