@@ -72,6 +72,10 @@ export PLACE_DENSITY = 0.55
 # repaired after placement instead.
 export GPL_TIMING_DRIVEN = 0
 export SKIP_REPORT_METRICS = 1
+# Wire repair puts buffers along nets that cross the partitions, and the
+# nearest free row can lie 300 um away from one over the middle of a
+# partition.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {800 500}
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_HOME)/global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(COMMON_HOME)/padding.tcl
 

@@ -34,8 +34,8 @@ $(eval $(call level_rules,gila_tpg))
 .PHONY: check-floorplan
 check-floorplan:
 	CHECK_LEVEL=tower_pair CHECK_CONFIG=flow/tower_pair/config.mk \
-	  CHECK_DB=build/tower_pair/results/sky130hd/tower_pair/base/3_3_place_gp.odb \
+	  CHECK_DB=build/tower_pair/results/3_3_place_gp.odb \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
 	CHECK_LEVEL=gila_tpg CHECK_CONFIG=flow/gila_tpg/config.mk \
-	  CHECK_DB=build/gila_tpg/results/sky130hd/gila_tpg/base/3_place.odb \
+	  CHECK_DB=build/gila_tpg/results/3_place.odb \
 	  openroad -no_init -exit scripts/check_floorplan.tcl

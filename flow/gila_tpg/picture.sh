@@ -7,7 +7,7 @@ source=$1
 picture=$2
 shift 2
 
-export PICTURE_ODB=build/gila_tpg/results/sky130hd/gila_tpg/${PICTURE_VARIANT:-base}/$source.odb
+export PICTURE_ODB=${PICTURE_RESULTS:-build/gila_tpg/results}/$source.odb
 export PICTURE_BOXES=build/gila_tpg/picture_$source.txt
 export PICTURE_GROUPS="$*"
 export PICTURE_PNG=$picture
