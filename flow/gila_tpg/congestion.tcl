@@ -21,13 +21,12 @@ foreach inst [$block getInsts] {
     puts $channel "macro [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
   }
 }
-foreach category [$block getMarkerCategories] {
-  if {[$category getName] eq "PDN"} {
-    continue
-  }
-  foreach marker [$category getAllMarkers] {
-    set box [$marker getBBox]
-    puts $channel "overflow [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set congestion [open $report]
+foreach line [split [read $congestion] "\n"] {
+  if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+    puts $channel "overflow [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]"
   }
 }
+close $congestion
 close $channel
