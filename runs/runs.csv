@@ -11,3 +11,5 @@ tower_pair-cts-04,tower_pair,clock tree,0.455,0.000,0.060,,,153532,e443777
 tower_pair-route-04,tower_pair,detailed route,1.545,0.000,0.096,0,0,153899,e443777
 tower_pair-ef6-place,tower_pair,detailed placement,0.508,0.000,0.016,,,177978,e443777
 gila_tpg-place-01,gila_tpg,detailed placement and global route (overflow),0.461,0.000,-0.379,815722,,4310116,fcd9255
+tower_pair-route-05,tower_pair,final,0.354,0.000,0.058,0,0,191412,7c3ecbc
+tower_pair-route-06,tower_pair,final,0.363,0.000,0.067,0,0,191775,5172096
