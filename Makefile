@@ -71,3 +71,8 @@ $(eval $(call level_rules,tower_pair))
 ci-flow: tower_pair-global_place
 
 -include flow/gila_tpg/gila_tpg.mk
+
+# every check of a landing, as CI runs it
+.PHONY: ci
+ci:
+	scripts/ci.sh

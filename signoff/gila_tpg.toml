@@ -17,12 +17,17 @@ sdc = ["constraints/gila_tpg/shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[timing.macro_pin]]
+name = ["u_bank*/u_sram/addr0*", "u_bank*/u_sram/addr1*", "u_bank*/u_sram/wmask0*"]
+reason = "the macro's Liberty limits these pins to a 0.04 ns transition, which no cell of the kit can drive; they are held to the design's 1.0 ns limit"
 
 [[macro]]
 name = "tower_pair"
-lef = "build/tower_pair/views/tower_pair.lef"
+lef = "build/tower_pair/abstract/tower_pair.lef"
 gds = "build/tower_pair/results/6_final.gds"
-lib = { slow = "build/tower_pair/views/tower_pair_ss.lib", typical = "build/tower_pair/views/tower_pair_tt.lib", fast = "build/tower_pair/views/tower_pair_ff.lib" }
+lib = { slow = "build/tower_pair/abstract/tower_pair_slow.lib", fast = "build/tower_pair/abstract/tower_pair_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
