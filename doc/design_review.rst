@@ -26,8 +26,9 @@ specification now carries and the test or run that covers it.
        beside it in the middle of a 300 um band. Sources flow towards the
        middle and no cut carries more than about 450 nets (specification,
        sections Floorplan and Budgets).
-     - planned: first top-level global route, with its congestion map and
-       overflow count, and the floorplan check ``scripts/check_floorplan``
+     - first top-level global route (run ``gila_tpg-place-01``: overflow, not yet
+       judged, see the run record) and the floorplan check
+       ``scripts/check_floorplan`` (passes on that run)
    * - R2
      - The 120 um north strip (about 370 usable tracks) was the only way in
        for about 600 nets: 352 slot bits, 66 primitive wires, up to 144
@@ -38,8 +39,9 @@ specification now carries and the test or run that covers it.
        ``tp_data[31:0]`` placed next to the corner of the notch
        (specification, sections Floorplan and Configuration and the trigger
        mask).
-     - planned: first top-level global route (strip congestion), and
-       ``scripts/check_floorplan`` for strip widths and pin sides
+     - first top-level global route (run ``gila_tpg-place-01``: overflow, not yet
+       judged), and ``scripts/check_floorplan`` for strip widths and pin
+       sides (passes)
    * - R3
      - The slave accepts AW and W of a table write at an ``aclk`` edge, then
        ``rst_n`` falls. The reset cleared the clock divider, ``aclk_out``
@@ -50,7 +52,7 @@ specification now carries and the test or run that covers it.
        ``aclk_out`` is removed. During a core reset the slave accepts
        nothing new and answers every transfer it had accepted
        (specification, sections Clocks and crossings and Resets).
-     - planned: testbench reset run
+     - testbench run ``resets`` (passes)
    * - R4
      - The divider started at the synchronized release of ``rst_n``. A
        release inside the synchronizer's window shifted every crossing by
@@ -59,7 +61,7 @@ specification now carries and the test or run that covers it.
      - medium
      - The crossing phase is taken from ``bx_phase`` (specification, section
        Clocks and crossings).
-     - planned: testbench reset run
+     - testbench run ``resets`` (passes)
    * - R5
      - ``rst_n`` falling in the word 1 cycle cleared ``tp_valid`` after word
        0 had left. ``axi_rst_n`` falling inside the setup window of a map
@@ -69,7 +71,7 @@ specification now carries and the test or run that covers it.
        The output stage applies the core reset only at crossing boundaries,
        and a register write is done whole or not at all (specification,
        section Resets).
-     - planned: testbench reset run
+     - testbench run ``resets`` (passes)
    * - R6
      - Slot 22 remapped from source 9 to source 17 between crossings n and
        n+1 gave tower 5 primitives built from both channels with
@@ -80,7 +82,7 @@ specification now carries and the test or run that covers it.
        trigger is masked, and get SLVERR otherwise. Zero primitives follow
        the unmasking until every crossing in a primitive's window used the
        new map (specification, section Configuration and the trigger mask).
-     - planned: testbench map and configuration run
+     - testbench run ``config_writes`` (passes)
    * - R7
      - One depth with charges 10, 60, 25 and 5 in crossings n-1 to n+2 peaks
        at n with a sum of 85. A CRC error at n forced its charges to zero
@@ -90,7 +92,7 @@ specification now carries and the test or run that covers it.
        primitive whose window holds a flagged crossing is sent as zero
        (window corrected by R12, specification, sections Link words and
        Tower arithmetic).
-     - planned: testbench link error run, and the reference model's cases
+     - testbench runs ``link_errors`` and ``model_cases`` (pass)
    * - R8
      - The link input register reloads at E2 and the word 1 register at E3,
        but code[0] was used at E3 and the TDC at E4. Lanes 2 and 3 took the
@@ -98,7 +100,7 @@ specification now carries and the test or run that covers it.
      - medium
      - A side pipeline carries code[0], the TDC and the aligner's flag to E4
        (specification, section Pipeline).
-     - planned: testbench route run, with codes whose bit 0 and TDC change
+     - testbench run ``route`` (passes), with codes whose bit 0 and TDC change
        every crossing
    * - R9
      - An isolated pulse of 200 in crossing n gives equal two-sample sums at
@@ -108,7 +110,7 @@ specification now carries and the test or run that covers it.
      - The peak is found on uncorrected sums with U(n) >= U(n-1) and
        U(n) > U(n+1), and the corrected energy at the peak is reported
        (specification, section Tower arithmetic).
-     - planned: model unit tests, and the testbench pulse run
+     - reference model unit tests and testbench run ``pulses`` (pass)
    * - R10
      - Read data settles after the falling edge and must reach its register
        by the next rising edge. The 2 KB macro has a typical view only, and
@@ -146,8 +148,8 @@ specification now carries and the test or run that covers it.
      - high
      - Suppression window n-1 to n+2 (specification, section Tower
        arithmetic).
-     - planned: reference model unit test with a flagged crossing at each
-       position n-2 to n+3, and the testbench link error run
+     - reference model unit test with a flagged crossing at each
+       position n-2 to n+3, and testbench run ``link_errors`` (pass)
    * - R13
      - A table read while the trigger runs had no defined outcome, and port 0
        has no free cycle then (lane 0 in one cycle, lane 2 in the other). A
@@ -158,7 +160,7 @@ specification now carries and the test or run that covers it.
        port 0. Transfers are served one at a time, so a write that clears
        the mask cannot overtake an accepted table access (interface
        description, section AXI4-Lite behaviour).
-     - planned: testbench run of writes and reads while running
+     - testbench runs ``tables`` and ``config_writes`` (pass)
    * - R14
      - With ``aclk`` edges at 0 and 24.95 ns and ready high from 0, the core
        reset synchronized on ``clk`` can assert at 12.475 ns and the
@@ -171,7 +173,7 @@ specification now carries and the test or run that covers it.
        ``aclk`` edge with no accepted transfer outstanding, which the
        16-cycle minimum of ``rst_n`` includes (specification, section
        Resets).
-     - planned: testbench reset run, asserting ``rst_n`` in each cycle of an
+     - testbench run ``resets`` (passes), asserting ``rst_n`` in each cycle of an
        AXI write and of a read
    * - R15
      - The mask is set at cycle T while crossings looked up unmasked are
@@ -184,5 +186,5 @@ specification now carries and the test or run that covers it.
      - The output stage also sends zero primitives while the live mask is
        set, so every primitive that could see a write made while masked is
        zero (specification, section Configuration and the trigger mask).
-     - planned: testbench map and configuration run, writing the
+     - testbench run ``config_writes`` (passes), writing the
        configuration right after the mask is set
