@@ -40,3 +40,8 @@ scheme = "synchroniser"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each sampled by a two-stage synchronizer"
+
+[[extra_bench]]
+top = "gila_tpg_mode_tb"
+files = ["tb/gila_tpg_bench_pkg.sv", "tb/gila_tpg_mode_tb.sv"]
+plusargs = ["+test=bypass +seed=1", "+test=bypass +seed=2", "+test=last_bx +seed=1"]

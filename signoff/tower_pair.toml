@@ -59,3 +59,8 @@ load_ff = 20.0
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[extra_bench]]
+top = "tower_pair_tb"
+files = ["tb/gila_tpg_bench_pkg.sv", "tb/tower_pair_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
