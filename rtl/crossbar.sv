@@ -13,44 +13,27 @@ module crossbar (
 );
 
     logic         crossbar_clk;
-    logic [21:0]  source_word [32];
     logic [703:0] selected;
 
-    function automatic logic [21:0] mux4(
-        input logic [1:0]  select,
-        input logic [21:0] in0,
-        input logic [21:0] in1,
-        input logic [21:0] in2,
-        input logic [21:0] in3
-    );
-        logic [21:0] low;
-        logic [21:0] high;
-        low = select[0] ? in1 : in0;
-        high = select[0] ? in3 : in2;
-        return select[1] ? high : low;
-    endfunction
+    // One slice per payload bit, kept apart in synthesis, so that each
+    // slice is placed as one compact block and only the map crosses slices.
+    for (genvar b = 0; b < 22; b++) begin : g_bit
+        logic [31:0] source_bit;
+        logic [31:0] slot_bit;
 
-    for (genvar g = 0; g < 32; g++) begin : g_source
-        assign source_word[g] = source[22*g +: 22];
-    end
-
-    // 32:1 select per slot as mux4, mux4, mux2
-    for (genvar s = 0; s < 32; s++) begin : g_slot
-        logic [4:0]  select;
-        logic [21:0] quarter [8];
-        logic [21:0] half [2];
-
-        assign select = map[5*s +: 5];
-
-        for (genvar j = 0; j < 8; j++) begin : g_quarter
-            assign quarter[j] = mux4(select[1:0], source_word[4*j], source_word[4*j+1], source_word[4*j+2], source_word[4*j+3]);
+        for (genvar g = 0; g < 32; g++) begin : g_source
+            assign source_bit[g] = source[22*g + b];
         end
 
-        for (genvar k = 0; k < 2; k++) begin : g_half
-            assign half[k] = mux4(select[3:2], quarter[4*k], quarter[4*k+1], quarter[4*k+2], quarter[4*k+3]);
-        end
+        crossbar_slice u_slice (
+            .source_bit(source_bit),
+            .map       (map),
+            .slot_bit  (slot_bit)
+        );
 
-        assign selected[22*s +: 22] = select[4] ? half[1] : half[0];
+        for (genvar s = 0; s < 32; s++) begin : g_slot
+            assign selected[22*s + b] = slot_bit[s];
+        end
     end
 
     // crossbar output register at E5

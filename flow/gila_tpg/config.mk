@@ -33,6 +33,7 @@ export VERILOG_FILES = $(addprefix $(PROJECT_HOME)/rtl/, \
   table_bank.sv \
   bank_read.sv \
   source_register.sv \
+  crossbar_slice.sv \
   crossbar.sv \
   slot_register.sv \
   output_stage.sv \
