@@ -44,11 +44,12 @@ export SYNTH_BLACKBOXES = tower_pair
 export SDC_FILE = $(PROJECT_HOME)/constraints/gila_tpg/flow.sdc
 export LEVEL_SDC = $(SDC_FILE)
 
+# Every module keeps its hierarchy, so that the 22 crossbar slices stay
+# apart. The stock ABC script and adder map are used, because the settings
+# for arithmetic at size (ABC_AREA with -noabc and no adder map) gave 72,868
+# cells, 56,292 of them in the crossbar, against 29,332 with the stock ones.
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
-export ABC_AREA = 1
-export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
 
 # corners
 export CORNERS = slow fast
@@ -72,6 +73,10 @@ export PLACE_DENSITY = 0.55
 # the whole top, and the first had not ended after five minutes. Timing is
 # repaired after placement instead.
 export GPL_TIMING_DRIVEN = 0
+# The routability passes inflated the crossbar and did not converge (overflow
+# stayed near 0.73 after 5,000 iterations), so congestion is judged by the
+# first global route instead.
+export GPL_ROUTABILITY_DRIVEN = 0
 export SKIP_REPORT_METRICS = 1
 # Wire repair puts buffers along nets that cross the partitions, and the
 # nearest free row can lie 300 um away from one over the middle of a
