@@ -13,3 +13,4 @@ tower_pair-ef6-place,tower_pair,detailed placement,0.508,0.000,0.016,,,177978,e4
 gila_tpg-place-01,gila_tpg,detailed placement and global route (overflow),0.461,0.000,-0.379,815722,,4310116,fcd9255
 tower_pair-route-05,tower_pair,final,0.354,0.000,0.058,0,0,191412,7c3ecbc
 tower_pair-route-06,tower_pair,final,0.363,0.000,0.067,0,0,191775,5172096
+gila_tpg-place-02,gila_tpg,detailed placement and global route (overflow),0.315,0.000,-0.410,67814,,520448,88b54a6
