@@ -16,12 +16,12 @@ form the primitives. The design is not signed off yet.
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
 | core clock, slow corner | 12.475 ns | partition: +0.363 ns setup, +0.067 ns hold at sign-off on the routed layout; top: see the next rows | `tower_pair-route-06` (5172096) |
-| top placed timing, slow corner, ideal clocks | worst setup slack no worse than -0.62 ns | TOP_WNS | TOP_RUN |
-| top first global route | no overflow | TOP_OVERFLOW | TOP_RUN |
+| top placed timing, slow corner, ideal clocks | worst setup slack no worse than -0.62 ns | +0.315 ns setup (met); hold -0.410 ns before the clock tree | `gila_tpg-place-02` (88b54a6) |
+| top first global route | no overflow | 67,814 overflowed gcell edges (open) | `gila_tpg-place-02` (88b54a6) |
 | bank access latency | 7 core cycles on every route | 7 on all 1,024 source-to-slot routes | bench run `route` (5261c38) |
 | throughput | 2 core cycles per crossing | 2.0 | bench run `workload` (5261c38) |
 | partition size | near 14,000 cells | 13,056 synthesized, 13,785 placed (EF_THRESHOLDS = 6) | `ef-sweep` (e443777) |
-| top size | about 18,000 cells | TOP_CELLS synthesized | TOP_RUN |
+| top size | about 18,000 cells | 24,989 synthesized (12 of them macros), 34,655 placed without taps | `gila_tpg-place-02` (88b54a6) |
 | partition starting utilization | 52% | 50% | `ef-sweep` (e443777) |
 | static IR drop | 3% per rail (1.0% partition, 2.0% top) | not run | |
 | DRC, LVS, antennas | clean | partition: no router violation and no antenna violation after routing; decks not run | `tower_pair-route-06` |
