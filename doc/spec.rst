@@ -349,8 +349,9 @@ where primitive *t* is that of tower *t*, and a partition's ``tp_data``
 carries its first tower in bits 15 to 0.
 
 A testbench sees only the pins. It measures the bank access latency as the
-cycle count from link word 0 to ``tp_data`` word 0 less the 13 cycles from
-E7 to the launch of word 0, which are fixed by this document.
+cycle count from link word 0 to ``tp_data`` word 0 less 13 cycles: one from
+the pins to E0 and 12 from E7 to the launch of word 0, all fixed by this
+document.
 
 Throughput is one crossing (32 channels in, 8 primitives out) every two core
 cycles, with no stall.

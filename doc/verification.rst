@@ -1,0 +1,124 @@
+Gila-TPG verification
+=====================
+
+The design is verified by a self-checking top-level testbench written from
+the Gila-TPG specification and interface description, by two extra benches,
+and by a reference model in Python whose generated cases one run of the
+testbench replays. The sign-off command runs the benches on the RTL, with
+coverage and mutants, at both levels.
+
+Testbench
+---------
+
+``tb/gila_tpg_tb.sv`` drives the four links, ``bx_phase`` and an AXI4-Lite
+master on the ``aclk`` edges, and keeps its own crossing-level expectation
+(``tb/gila_tpg_bench_pkg.sv``): the tables, map and partition configuration
+as written over AXI, the aligner's judgement of the link words on the pins,
+the tower arithmetic, the peak rule, the compression, the error window of
+crossings *n* - 1 to *n* + 2 and the primitive format. It compares
+``tp_data`` word 0 of crossing *n* at core edge *t(n)* + 20 and word 1 one
+cycle later, requires ``tp_valid`` to be equal in both cycles of every
+crossing, and expects zero primitives while the mask is set. An AXI monitor
+checks that every accepted transfer gets one response and that no handshake
+completes while the logic behind the port is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - sustained random pulses with tables, map and configuration loaded;
+       prints ``FIGURE cycles_per_crossing`` and gives the activity for
+       power
+   * - ``route``
+     - 32 rotated maps written while masked, so that every source reaches
+       every slot, with codes whose bit 0 and TDC change every crossing;
+       prints ``FIGURE bank_latency_cycles``
+   * - ``tables``
+     - reset values, table load and read-back in all banks with byte
+       strobes, register read-back, SLVERR on misaligned and unmapped
+       addresses, accesses refused while running
+   * - ``resets``
+     - each reset alone in mid-traffic, both together, at their minimum
+       lengths, from a random state, in each cycle of a crossing and of an
+       AXI write and read, and an access in the first cycle after each
+       reset
+   * - ``link_errors``
+     - CRC errors, missing valids, crossing-number mismatches and a link one
+       cycle late, the status registers and the saturation of ERRORS
+   * - ``config_writes``
+     - map, table and configuration writes while running and while masked,
+       the unmasking gap, and a configuration rewrite right after the mask
+       is set (design review R15)
+   * - ``pulses``
+     - isolated pulses, equal neighbours, plateaus, the compression
+       breakpoints, the TDC window edges and the fraction thresholds at
+       equality
+   * - ``model_cases``
+     - the reference model's ``random``, ``errors`` and ``extremes`` cases
+       from ``tests/cases``, 512 crossings each
+
+The extra bench ``tb/tower_pair_tb.sv`` drives one partition with random
+data on its slot inputs in the cycles between loads, which the top never
+does. The extra bench ``tb/gila_tpg_mode_tb.sv`` checks the reset bypass in
+test mode and LAST_BX after a core reset.
+
+Latency figure
+--------------
+
+The bench sees only the pins, so the bank access latency (E0 to E7) is
+derived. For each pulse of the ``route`` run it finds the crossing whose
+primitive carries the pulse and counts the core cycles from link word 0 of
+the pulse's crossing on the pins to ``tp_data`` word 0 of that primitive. It
+subtracts 13 cycles, which the specification fixes (one from the pins to
+E0, 11 in the partition and one to the output register), and requires the result to be seven
+for every source and slot. In every run so far all 1,024 routes gave seven.
+
+Reference model
+---------------
+
+``model/gila_tpg_model.py`` computes the expected primitives of a sequence
+of crossings from link words, tables, map, partition configuration and
+``EF_THRESHOLDS``. ``model/make_cases.py`` writes the cases, and
+``model/test_model.py`` checks the model against values worked out by hand
+from the specification and checks that the committed cases are current.
+
+Sign-off results
+----------------
+
+The figures below come from ``signoff run signoff/NAME.toml --only
+lock,design,bench,coverage,mutants`` on commit ``5261c38``; mutants were
+drawn before the extra benches were added, and the extra benches were run
+on commit ``83ed98e``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Bench
+     - Coverage
+     - Mutants
+     - Survivors
+   * - ``gila_tpg``
+     - 8 runs and 3 extra runs pass
+     - pass
+     - pass
+     - 100, 101, 106, 108, 110
+   * - ``tower_pair`` (tested through the top bench and its own)
+     - pass
+     - pass
+     - pass
+     - none
+
+The five survivors of the top were judged to change nothing at the pins
+under any stimulus that the specification allows. Mutants 101 and 106 hold
+the partition's input and output registers loading every cycle, which the
+top cannot show because its slot registers load once per crossing; the
+partition bench catches them at its own level. Mutants 100 and 108 remove
+an enable in the aligner's valid pipeline that is redundant while
+``bx_phase`` alternates. Mutant 110 changes the table strobe register only
+while the bank is idle.
+
+Not run yet: gate-level simulation, the scan shift simulation and the
+four-state simulation.
