@@ -40,6 +40,7 @@ $(1)-final: $(1)-route
 $(1)-abstract: $(1)-$$($(1)_abstract_stage)
 	flow/common/abstract.sh $(1) $$($(1)_abstract_source) slow
 	flow/common/abstract.sh $(1) $$($(1)_abstract_source) fast
+	flow/common/abstract.sh $(1) $$($(1)_abstract_source) typical
 
 $(1)-clean:
 	rm -rf build/$(1)/results build/$(1)/logs build/$(1)/reports build/$(1)/objects build/$(1)/stamps build/$(1)/abstract

@@ -27,7 +27,7 @@ reason = "the macro's Liberty limits these pins to a 0.04 ns transition, which n
 name = "tower_pair"
 lef = "build/tower_pair/abstract/tower_pair.lef"
 gds = "build/tower_pair/results/6_final.gds"
-lib = { slow = "build/tower_pair/abstract/tower_pair_slow.lib", fast = "build/tower_pair/abstract/tower_pair_fast.lib" }
+lib = { slow = "build/tower_pair/abstract/tower_pair_slow.lib", typical = "build/tower_pair/abstract/tower_pair_typical.lib", fast = "build/tower_pair/abstract/tower_pair_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -10,8 +10,11 @@ corner=$3
 
 source flow/common/orfs.sh
 mkdir -p "build/$level/abstract"
+# the typical view is written only here, so it has no corner in the flow
+typical=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 orfs "$level" \
     CORNERS="$corner" \
+    TYPICAL_LIB_FILES="$typical" \
     ABSTRACT_SOURCE="$source" \
     ABSTRACT_DIR="$PWD/build/$level/abstract" \
     MODE_SDC="$PWD/constraints/$level/func.sdc" \
