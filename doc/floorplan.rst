@@ -160,16 +160,18 @@ with the global router's 20% derating about 730 vertical tracks are left.
 The exit channel carries the 704 crossbar outputs and the read data of banks
 2 to 5 between rows 1 and 2. The strips are 200 um tall so that each carries
 its 352 slot bits, 66 primitive wires, the shared configuration bus and the
-test signals. Whether these hold is decided by the first global route of the
-real top, whose overflow is recorded in its run record.
+test signals. The first global routes of the real top (run records ``place-01`` and
+``place-02`` of the top) still overflow, by 67,814 gcell edges in
+``place-02``, in the exit channel east of the band, in the spine and along
+the north strip, so these budgets are not yet shown to hold.
 
 Partition array
 ~~~~~~~~~~~~~~~
 
 A partition is 650 x 480 um. The specification's 150,000 um2 of cells at 52%
 utilization needs 288,000 um2 of core, and the partition's core (its die less
-5.5 um on each side) is 298,900 um2. The first synthesis gave 160,560 um2,
-53.7%.
+5.5 um on each side) is 298,900 um2. The synthesis at ``EF_THRESHOLDS`` = 6 gave
+157,000 um2, 52.5% (run record ``ef-sweep`` of the partition).
 
 ``u_pair2`` and ``u_pair3`` form the south row (y 200 to 680) and ``u_pair0``
 and ``u_pair1`` the north row (y 720 to 1200), with ``u_pair0`` and
