@@ -88,9 +88,9 @@ Sign-off results
 ----------------
 
 The figures below come from ``signoff run signoff/NAME.toml --only
-lock,design,bench,coverage,mutants`` on commit ``5261c38``; mutants were
-drawn before the extra benches were added, and the extra benches were run
-on commit ``83ed98e``.
+lock,design,bench,coverage,mutants`` as ``make ci`` runs it, in a clean
+clone of commit ``742ef5f`` (18 minutes for the whole of ``make ci`` with 8
+threads).
 
 .. list-table::
    :header-rows: 1
