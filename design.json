@@ -20,7 +20,6 @@
     "rtl/link_aligner.sv",
     "rtl/bank_read.sv",
     "rtl/table_access.sv",
-    "rtl/source_register.sv",
     "rtl/crossbar_slice.sv",
     "rtl/crossbar.sv",
     "rtl/slot_register.sv",

@@ -3,7 +3,8 @@ Gila-TPG design review
 
 The plan was reviewed twice against the requirements by working concrete
 cases through it (R1 to R10 in the first review, R11 to R14 in the second, R15 found while
-the RTL was written),
+the RTL was written, R16 found by the first global routes of the top and R17 to R19 in
+the review of its fix),
 and every fault found is listed below with the fix that the Gila-TPG
 specification now carries and the test or run that covers it.
 
@@ -195,3 +196,52 @@ specification now carries and the test or run that covers it.
        zero (specification, section Configuration and the trigger mask).
      - testbench run ``config_writes`` (passes), writing the
        configuration right after the mask is set
+   * - R16
+     - The crossbar as first built, 22 bits wide and loaded once per
+       crossing, mapped to 16,791 cells with 704 source bits, 704 outputs
+       and 160 map bits fanned out to 22 slices. The first global routes of
+       the placed top overflowed by 89,508 gcell edges at placement and
+       101,927 after the clock tree, in the exit channel east of the band and
+       over the macros beside it.
+     - high
+     - The crossbar is 11 bits wide and carries the lower and upper half of
+       each payload in the two cycles of a crossing. The source register is
+       removed, each bank's read logic selects the entry and the half, and
+       each strip holds the lower half until the slot register joins both
+       (specification, section Pipeline). The latency stays at seven
+       cycles.
+     - testbench runs ``route`` and ``workload`` (pass, latency 7 on every
+       route), and the top's global route (run ``gila_tpg-place-05``)
+   * - R17
+     - With the output registers left by the global placer next to the
+       strips, the new path from bank 6's read registers through the
+       crossbar carried about 1.7 mm of wire to the slices and 5.6 ns of
+       wire from the slices to the output registers, about 13.4 ns against
+       11.7 ns.
+     - high
+     - The output registers and their zeroing gates are moved onto the
+       slice cells that drive them after global placement, so that the wire
+       to the strips falls in the two cycles after E4
+       (``flow/gila_tpg/crossbar_registers.tcl``).
+     - setup at placement and after the clock tree (run
+       ``gila_tpg-place-05``)
+   * - R18
+     - The half select taken from ``bx_q``, registered at the south end of
+       the band, reached bank 6 after 4.97 ns and then had to pass the
+       crossbar in the same cycle (-1.73 ns at placement).
+     - medium
+     - Each bank's read logic keeps its own copy of the phase, registered
+       one cycle late and inverted, which equals ``bx_q`` because
+       ``bx_phase`` is high in one cycle of every crossing.
+     - setup at placement (run ``gila_tpg-place-05``) and the testbench
+       runs (pass)
+   * - R19
+     - Without the source register the eight port 0 words for table reads
+       need 256 wires of their own to the table access block, which the
+       first count of 352 source wires left out.
+     - low
+     - The choice between read registers A and B is made in each bank's
+       read logic (one word per bank instead of two), and the table read
+       wires are counted in the band and exit channel budgets
+       (specification, section Budgets).
+     - the top's global route (run ``gila_tpg-place-05``)

@@ -150,27 +150,29 @@ at which the router was seen to reach SRAM pins without overflow.
 Band, exit channel and strips
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The band is 300 um wide because a horizontal cut of it carries at most the
-352 source bits of two bank rows and the table bus, about 450 nets, once the
-crossbar sits beside the exit channel and sources flow towards it from both
-ends. The band offers 652 ``met2`` and 326 ``met4`` vertical tracks. The
-``met4`` straps (1.6 um every 13.57 um) take about a fifth of ``met4``, and
-with the global router's 20% derating about 730 vertical tracks are left.
+The band is 300 um wide. A horizontal cut below the crossbar carries the 176
+source wires of bank rows 0 and 1, the 160 map bits, the table write bus and
+the 128 table read wires of rows 2 and 3, about 510 nets. The band offers 652
+``met2`` and 326 ``met4`` vertical tracks. The ``met4`` straps (1.6 um every
+13.57 um) take about a fifth of ``met4``, and with the global router's 20%
+derating about 730 vertical tracks are left.
 
-The exit channel carries the 704 crossbar outputs and the read data of banks
+The exit channel carries the 352 crossbar outputs and the read data of banks
 2 to 5 between rows 1 and 2. The strips are 200 um tall so that each carries
-its 352 slot bits, 66 primitive wires, the shared configuration bus and the
-test signals. With the crossbar and the slot registers fenced apart (run
-record ``place-03`` of the top) the strips and the spine carried their
-traffic without overflow. The crossbar itself does not fit its place: the
-first global route of run ``place-04`` overflows by 89,508 gcell edges,
-mostly in the exit channel east of the band, where the crossbar is placed,
-and over the macros next to it. Fences and an array placement of the
-crossbar in the band did worse (about 97,000 to 118,000), because the
-704 source bits, the 704 outputs and the 160 map bits then all cross the
-band's middle against about 860 vertical tracks. The band and exit channel
-budgets of this section therefore do not hold for the crossbar as
-synthesized, 16,791 cells and 223,000 um2.
+its 176 slot wires, 66 primitive wires, the shared configuration bus and the
+test signals. ``met5`` is the only horizontal layer over the banks and the
+partitions. With two of its tracks to a gcell, the stock 20% derating
+would leave one, so the global router does not derate ``met5``.
+
+The crossbar was first built 22 bits wide and loaded once per crossing. Its
+16,791 cells, 704 source bits, 704 outputs and 160 map bits did not fit the
+band and the exit channel: the first global route of run ``place-04``
+overflowed by 89,508 gcell edges, mostly in the exit channel east of the band
+and over the macros next to it, and fences and an array placement of the
+crossbar in the band did worse (about 97,000 to 118,000, run record
+``place-03``). The crossbar is now 11 bits wide and carries the two halves of
+each payload in the two cycles of a crossing, which halves the crossbar and
+every bus after the read registers (specification, section Pipeline).
 
 Partition array
 ~~~~~~~~~~~~~~~

@@ -138,8 +138,8 @@ low in either cycle of the crossing. It has a CRC error when it is not
 missing and its CRC differs from the one computed. The crossing numbers
 mismatch when no link is missing and the four crossing numbers are not all
 equal, whether or not a CRC failed. A crossing with any of these faults is flagged: its payload is forced
-to zero (charge, factor and TDC) at the source registers, without a change of
-latency, and the fault is recorded in the status registers. The unit does not
+to zero (charge, factor and TDC) at the crossbar output register, without a
+change of latency, and the fault is recorded in the status registers. The unit does not
 realign links. A link whose words arrive one cycle out of phase fails its CRC
 or its valid check, and its crossings are flagged.
 
@@ -201,13 +201,15 @@ Pipeline
      - read register B captures lanes 2 and 3, the aligner's flag is ready
      - same
    * - E4
-     - source registers hold the selected entries joined with TDC
-     - crossbar band
-   * - E5
-     - crossbar output register (32:1 selection for each slot)
+     - crossbar output register captures the lower half of every slot
+       (32:1 selection for each bit)
      - band, at the exit channel
+   * - E5
+     - crossbar output register captures the upper half of every slot, the
+       holding register in each strip captures the lower half
+     - band, north and south strips
    * - E6
-     - slot register beside each partition
+     - slot register joins both halves beside each partition
      - north and south strips
    * - E7
      - partition input register
@@ -215,14 +217,19 @@ Pipeline
 
 The link input register reloads at E2 and the word 1 register at E3, so a
 side pipeline carries code[0], the TDC and the aligner's flag of each crossing
-to E4. The bank access latency, from a code in the link input register to its
+to E5. The bank access latency, from a code in the link input register to its
 entry in the partition input register, is seven core cycles for every channel
 and slot. Long paths are shortened in the RTL, never by multicycle
 exceptions. Registers that load once per crossing are enabled from ``bx_q``
 or sit behind a clock gate whose enable is derived from it.
 
 The payload of a source is its charge, factor and TDC, 22 bits packed as
-{tdc[5:0], f[5:0], q[9:0]}. Source *g* is channel *g*. Slot *s* = 4 *t* + *d*
+{tdc[5:0], f[5:0], q[9:0]}. The crossbar is 11 bits wide and is used in both
+cycles of a crossing: the lower half (payload bits 10 to 0) in the cycle
+before E4 and the upper half (bits 21 to 11) in the cycle before E5. Each
+bank's read logic selects the entry and the half of its four sources beside
+the bank. Read register A reloads at E4, so the factor bits 5 to 1 of lanes 0
+and 1, and the entry selects of lanes 2 and 3, are kept from E3 to E5. Source *g* is channel *g*. Slot *s* = 4 *t* + *d*
 is depth *d* of tower *t*, and its map register holds the source it takes
 (reset value *s*). Partition *p* takes slots 8 *p* to 8 *p* + 7 on
 ``slot_data``, slot 8 *p* + *i* in bits 22 *i* + 21 to 22 *i*.
@@ -426,11 +433,12 @@ pins. The channels between bank rows are 60 um, except the 300 um exit
 channel between rows 1 and 2.
 
 Link *L* enters on the west edge at row *L*. Its input register and CRC check
-sit in the west margin beside its two banks. The band holds the source
-registers, the AXI block at its south end under the AXI pins and the crossbar
-in its middle, beside the exit channel. All 704 crossbar outputs leave
-through the exit channel to the spine, which turns 352 bits north and 352
-south into the strips. The output register sits at the spine's north end, at
+sit in the west margin beside its two banks. The band holds the AXI
+block at its south end under the AXI pins and the crossbar in its middle,
+beside the exit channel. The 352 source wires (32 sources of 11 bits) run
+from the read logic beside the banks to the crossbar. All 352 crossbar
+outputs leave through the exit channel to the spine, which turns 176 bits
+north and 176 south into the strips. The output register sits at the spine's north end, at
 the corner of the notch.
 
 The partitions are 650 um wide and 480 um tall with 40 um plain channels
@@ -483,8 +491,11 @@ that corner, so a stage holds about eight such levels and its wire.
        macro's netlist, simulated at the slow corner, reads in 2.9 to 4.6 ns
        (``scripts/sram_slow_view.tcl``), which leaves no time for wire on
        port 1
-   * - crossbar selection (E4 to E5)
-     - one cycle for three mux levels and a fanout of 32
+   * - read register through the crossbar (E3 to E4, E4 to E5)
+     - one cycle for the entry and half selection, up to about 1 mm of wire,
+       three mux levels and a fanout of 32
+   * - crossbar output register to the strips (E4 to E5, E5 to E6)
+     - one cycle for up to 2.5 mm of wire
    * - output register to ``tp_data``
      - 12.475 - 5.0 - 0.35 - clock to output, about 6.4 ns
    * - AXI ports
@@ -501,13 +512,17 @@ that corner, so a stage holds about eight such levels and its wire.
      - 14,000, about 150,000 um2, 52% starting utilization in 650 x 480 um
    * - top cells
      - 18,000, mostly crossbar and pipeline registers
-   * - band cut
-     - at most about 450 nets against about 650 vertical tracks
+   * - band cut below the crossbar
+     - about 510 nets (176 source wires of rows 0 and 1, 160 map bits, the
+       table write bus and the 128 table read wires of rows 2 and 3) against
+       about 650 vertical tracks
    * - exit channel
-     - 704 slot bits and two banks' read data against about 1,100
-       horizontal tracks
+     - about 500 nets (352 slot wires and the source and table read wires
+       of banks 3 and 5) against about 1,100 horizontal tracks
    * - strips
-     - about 520 nets at the spine end against about 620 horizontal tracks
+     - about 350 nets at the spine end (176 slot wires, 66 primitive wires,
+       the configuration buses and test signals) against about 620
+       horizontal tracks
    * - static IR drop
      - 3% per rail, 1.0% inside a partition and 2.0% on the top, with 5 mW
        per SRAM

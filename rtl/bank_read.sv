@@ -9,15 +9,15 @@ module bank_read (
     input  logic         table_select,
     input  logic         table_write,
     input  logic [8:0]   table_addr,
+    input  logic         table_from_b,
     output logic         csb0,
     output logic         web0,
     output logic [8:0]   addr0,
     output logic [8:0]   addr1,
     input  logic [31:0]  dout0,
     input  logic [31:0]  dout1,
-    output logic [127:0] lane_word,
-    output logic [3:0]   entry_select,
-    output logic [23:0]  lane_tdc
+    output logic [43:0]  source_half,
+    output logic [31:0]  table_word
 );
 
     logic        read_a_clk;
@@ -26,6 +26,13 @@ module bank_read (
     logic        lookup_off;
     logic [63:0] read_a;
     logic [63:0] read_b;
+    logic [1:0]  entry_a;
+    logic [1:0]  entry_late;
+    logic [1:0]  entry_b;
+    logic [9:0]  factor_a;
+    logic [23:0] lane_tdc;
+    logic [63:0] entry;
+    logic        upper_half;
 
     // lanes 0 and 1 latch at E1, lanes 2 and 3 at E2
     assign lookup_addr0 = bx_q ? {2'd0, code[7:1]} : {2'd2, code[23:17]};
@@ -57,14 +64,50 @@ module bank_read (
 
     always_ff @(posedge read_a_clk) begin
         read_a <= {dout1, dout0};
-        entry_select <= {code[24], code[16], code[8], code[0]};
+        entry_a <= {code[8], code[0]};
+        entry_late <= {code[24], code[16]};
     end
 
+    // entry of each lane, chosen by code bit 0
+    always_comb begin
+        for (int lane = 0; lane < 2; lane++) begin
+            entry[16*lane +: 16] = entry_a[lane] ? read_a[32*lane+16 +: 16] : read_a[32*lane +: 16];
+            entry[16*lane+32 +: 16] = entry_b[lane] ? read_b[32*lane+16 +: 16] : read_b[32*lane +: 16];
+        end
+    end
+
+    // Read register A and the entry selects reload at E4, while the upper
+    // halves are still to be sent, so the factor bits of lanes 0 and 1 and
+    // the entry selects of lanes 2 and 3 are kept from E3 to E5.
     always_ff @(posedge read_b_clk) begin
         read_b <= {dout1, dout0};
+        entry_b <= entry_late;
         lane_tdc <= tdc;
+        factor_a <= {entry[31:27], entry[15:11]};
     end
 
-    assign lane_word = {read_b, read_a};
+    // The half select is a local copy of bx_q, one cycle late and inverted,
+    // because bx_q itself reaches the far banks too late to pass the
+    // crossbar in the same cycle. bx_phase is high in one cycle of every
+    // crossing, so both are equal.
+    always_ff @(posedge clk) begin
+        upper_half <= !bx_q;
+    end
+
+    // half payloads: bits 10:0 in the cycle to E4, bits 21:11 in the cycle to E5
+    always_comb begin
+        for (int lane = 0; lane < 4; lane++) begin
+            if (!upper_half) begin
+                source_half[11*lane +: 11] = entry[16*lane +: 11];
+            end else if (lane < 2) begin
+                source_half[11*lane +: 11] = {lane_tdc[6*lane +: 6], factor_a[5*lane +: 5]};
+            end else begin
+                source_half[11*lane +: 11] = {lane_tdc[6*lane +: 6], entry[16*lane+11 +: 5]};
+            end
+        end
+    end
+
+    // port 0 word for table reads
+    assign table_word = table_from_b ? read_b[31:0] : read_a[31:0];
 
 endmodule

@@ -2,27 +2,27 @@ module crossbar (
     input  logic         clk,
     input  logic         bx_q,
     input  logic         core_rst,
-    input  logic         scan_en,
-    input  logic [703:0] source,
+    input  logic [351:0] source_half,
     input  logic [159:0] map,
-    input  logic         source_valid,
-    input  logic         source_error,
-    output logic [703:0] slot,
+    input  logic         crossing_valid,
+    input  logic         crossing_error,
+    output logic [351:0] slot_half,
     output logic         slot_valid,
     output logic         slot_error
 );
 
-    logic         crossbar_clk;
-    logic [703:0] selected;
+    logic         discard;
+    logic [351:0] selected;
 
-    // One slice per payload bit, kept apart in synthesis, so that each
-    // slice is placed as one compact block and only the map crosses slices.
-    for (genvar b = 0; b < 22; b++) begin : g_bit
+    // One slice per bit of the half payload, kept apart in synthesis, so
+    // that each slice is placed as one compact block and only the map
+    // crosses slices.
+    for (genvar b = 0; b < 11; b++) begin : g_bit
         logic [31:0] source_bit;
         logic [31:0] slot_bit;
 
         for (genvar g = 0; g < 32; g++) begin : g_source
-            assign source_bit[g] = source[22*g + b];
+            assign source_bit[g] = source_half[11*g + b];
         end
 
         crossbar_slice u_slice (
@@ -32,28 +32,29 @@ module crossbar (
         );
 
         for (genvar s = 0; s < 32; s++) begin : g_slot
-            assign selected[22*s + b] = slot_bit[s];
+            assign selected[11*s + b] = slot_bit[s];
         end
     end
 
-    // crossbar output register at E5
-    clock_gate u_crossbar_gate (
-        .clk        (clk),
-        .enable     (bx_q),
-        .test_enable(scan_en),
-        .gated_clk  (crossbar_clk)
-    );
+    // zero payload for a flagged or missing crossing
+    assign discard = crossing_error || !crossing_valid;
 
-    always_ff @(posedge crossbar_clk) begin
-        slot <= selected;
-        slot_error <= source_error;
+    // crossbar output register, lower half at E4 and upper half at E5
+    always_ff @(posedge clk) begin
+        slot_half <= discard ? '0 : selected;
+    end
+
+    always_ff @(posedge clk) begin
+        if (bx_q) begin
+            slot_error <= discard;
+        end
     end
 
     always_ff @(posedge clk) begin
         if (core_rst) begin
             slot_valid <= 1'b0;
         end else if (bx_q) begin
-            slot_valid <= source_valid;
+            slot_valid <= crossing_valid;
         end
     end
 

@@ -90,8 +90,8 @@ module gila_tpg (
     logic [8:0]    table_addr;
     logic [31:0]   table_wdata;
     logic [3:0]    table_wstrb;
-    logic [255:0]  table_read_a;
-    logic [255:0]  table_read_b;
+    logic          table_from_b;
+    logic [255:0]  table_word;
 
     logic [7:0]    bank_csb0;
     logic [7:0]    bank_web0;
@@ -99,14 +99,9 @@ module gila_tpg (
     logic [71:0]   bank_addr1;
     logic [255:0]  bank_dout0;
     logic [255:0]  bank_dout1;
-    logic [1023:0] lane_word;
-    logic [31:0]   entry_select;
-    logic [191:0]  lane_tdc;
+    logic [351:0]  source_half;
 
-    logic [703:0]  source;
-    logic          source_valid;
-    logic          source_error;
-    logic [703:0]  crossbar_slot;
+    logic [351:0]  crossbar_slot;
     logic          crossbar_valid;
     logic          crossbar_error;
     logic [703:0]  slot_data;
@@ -296,14 +291,9 @@ module gila_tpg (
         .table_addr  (table_addr),
         .table_wdata (table_wdata),
         .table_wstrb (table_wstrb),
-        .read_a      (table_read_a),
-        .read_b      (table_read_b)
+        .table_from_b(table_from_b),
+        .table_word  (table_word)
     );
-
-    for (genvar b = 0; b < 8; b++) begin : g_table_read
-        assign table_read_a[32*b +: 32] = lane_word[128*b +: 32];
-        assign table_read_b[32*b +: 32] = lane_word[128*b+64 +: 32];
-    end
 
     // banks and read registers
     table_bank u_bank0 (
@@ -330,15 +320,15 @@ module gila_tpg (
         .table_select(table_select[0]),
         .table_write (table_write),
         .table_addr  (table_addr),
+        .table_from_b(table_from_b),
         .csb0        (bank_csb0[0]),
         .web0        (bank_web0[0]),
         .addr0       (bank_addr0[8:0]),
         .addr1       (bank_addr1[8:0]),
         .dout0       (bank_dout0[31:0]),
         .dout1       (bank_dout1[31:0]),
-        .lane_word   (lane_word[127:0]),
-        .entry_select(entry_select[3:0]),
-        .lane_tdc    (lane_tdc[23:0])
+        .source_half (source_half[43:0]),
+        .table_word  (table_word[31:0])
     );
 
     table_bank u_bank1 (
@@ -365,15 +355,15 @@ module gila_tpg (
         .table_select(table_select[1]),
         .table_write (table_write),
         .table_addr  (table_addr),
+        .table_from_b(table_from_b),
         .csb0        (bank_csb0[1]),
         .web0        (bank_web0[1]),
         .addr0       (bank_addr0[17:9]),
         .addr1       (bank_addr1[17:9]),
         .dout0       (bank_dout0[63:32]),
         .dout1       (bank_dout1[63:32]),
-        .lane_word   (lane_word[255:128]),
-        .entry_select(entry_select[7:4]),
-        .lane_tdc    (lane_tdc[47:24])
+        .source_half (source_half[87:44]),
+        .table_word  (table_word[63:32])
     );
 
     table_bank u_bank2 (
@@ -400,15 +390,15 @@ module gila_tpg (
         .table_select(table_select[2]),
         .table_write (table_write),
         .table_addr  (table_addr),
+        .table_from_b(table_from_b),
         .csb0        (bank_csb0[2]),
         .web0        (bank_web0[2]),
         .addr0       (bank_addr0[26:18]),
         .addr1       (bank_addr1[26:18]),
         .dout0       (bank_dout0[95:64]),
         .dout1       (bank_dout1[95:64]),
-        .lane_word   (lane_word[383:256]),
-        .entry_select(entry_select[11:8]),
-        .lane_tdc    (lane_tdc[71:48])
+        .source_half (source_half[131:88]),
+        .table_word  (table_word[95:64])
     );
 
     table_bank u_bank3 (
@@ -435,15 +425,15 @@ module gila_tpg (
         .table_select(table_select[3]),
         .table_write (table_write),
         .table_addr  (table_addr),
+        .table_from_b(table_from_b),
         .csb0        (bank_csb0[3]),
         .web0        (bank_web0[3]),
         .addr0       (bank_addr0[35:27]),
         .addr1       (bank_addr1[35:27]),
         .dout0       (bank_dout0[127:96]),
         .dout1       (bank_dout1[127:96]),
-        .lane_word   (lane_word[511:384]),
-        .entry_select(entry_select[15:12]),
-        .lane_tdc    (lane_tdc[95:72])
+        .source_half (source_half[175:132]),
+        .table_word  (table_word[127:96])
     );
 
     table_bank u_bank4 (
@@ -470,15 +460,15 @@ module gila_tpg (
         .table_select(table_select[4]),
         .table_write (table_write),
         .table_addr  (table_addr),
+        .table_from_b(table_from_b),
         .csb0        (bank_csb0[4]),
         .web0        (bank_web0[4]),
         .addr0       (bank_addr0[44:36]),
         .addr1       (bank_addr1[44:36]),
         .dout0       (bank_dout0[159:128]),
         .dout1       (bank_dout1[159:128]),
-        .lane_word   (lane_word[639:512]),
-        .entry_select(entry_select[19:16]),
-        .lane_tdc    (lane_tdc[119:96])
+        .source_half (source_half[219:176]),
+        .table_word  (table_word[159:128])
     );
 
     table_bank u_bank5 (
@@ -505,15 +495,15 @@ module gila_tpg (
         .table_select(table_select[5]),
         .table_write (table_write),
         .table_addr  (table_addr),
+        .table_from_b(table_from_b),
         .csb0        (bank_csb0[5]),
         .web0        (bank_web0[5]),
         .addr0       (bank_addr0[53:45]),
         .addr1       (bank_addr1[53:45]),
         .dout0       (bank_dout0[191:160]),
         .dout1       (bank_dout1[191:160]),
-        .lane_word   (lane_word[767:640]),
-        .entry_select(entry_select[23:20]),
-        .lane_tdc    (lane_tdc[143:120])
+        .source_half (source_half[263:220]),
+        .table_word  (table_word[191:160])
     );
 
     table_bank u_bank6 (
@@ -540,15 +530,15 @@ module gila_tpg (
         .table_select(table_select[6]),
         .table_write (table_write),
         .table_addr  (table_addr),
+        .table_from_b(table_from_b),
         .csb0        (bank_csb0[6]),
         .web0        (bank_web0[6]),
         .addr0       (bank_addr0[62:54]),
         .addr1       (bank_addr1[62:54]),
         .dout0       (bank_dout0[223:192]),
         .dout1       (bank_dout1[223:192]),
-        .lane_word   (lane_word[895:768]),
-        .entry_select(entry_select[27:24]),
-        .lane_tdc    (lane_tdc[167:144])
+        .source_half (source_half[307:264]),
+        .table_word  (table_word[223:192])
     );
 
     table_bank u_bank7 (
@@ -575,45 +565,29 @@ module gila_tpg (
         .table_select(table_select[7]),
         .table_write (table_write),
         .table_addr  (table_addr),
+        .table_from_b(table_from_b),
         .csb0        (bank_csb0[7]),
         .web0        (bank_web0[7]),
         .addr0       (bank_addr0[71:63]),
         .addr1       (bank_addr1[71:63]),
         .dout0       (bank_dout0[255:224]),
         .dout1       (bank_dout1[255:224]),
-        .lane_word   (lane_word[1023:896]),
-        .entry_select(entry_select[31:28]),
-        .lane_tdc    (lane_tdc[191:168])
+        .source_half (source_half[351:308]),
+        .table_word  (table_word[255:224])
     );
 
-    // sources and crossbar
-    source_register u_source (
+    // crossbar
+    crossbar u_crossbar (
         .clk           (clk),
         .bx_q          (bx_q),
         .core_rst      (core_rst),
-        .scan_en       (scan_en),
-        .lane_word     (lane_word),
-        .entry_select  (entry_select),
-        .lane_tdc      (lane_tdc),
+        .source_half   (source_half),
+        .map           (map),
         .crossing_valid(crossing_valid),
         .crossing_error(crossing_error),
-        .source        (source),
-        .source_valid  (source_valid),
-        .source_error  (source_error)
-    );
-
-    crossbar u_crossbar (
-        .clk         (clk),
-        .bx_q        (bx_q),
-        .core_rst    (core_rst),
-        .scan_en     (scan_en),
-        .source      (source),
-        .map         (map),
-        .source_valid(source_valid),
-        .source_error(source_error),
-        .slot        (crossbar_slot),
-        .slot_valid  (crossbar_valid),
-        .slot_error  (crossbar_error)
+        .slot_half     (crossbar_slot),
+        .slot_valid    (crossbar_valid),
+        .slot_error    (crossbar_error)
     );
 
     // slot registers and partitions
@@ -622,7 +596,7 @@ module gila_tpg (
         .bx_q          (bx_q),
         .core_rst      (core_rst),
         .scan_en       (scan_en),
-        .slot_in       (crossbar_slot[175:0]),
+        .slot_half     (crossbar_slot[87:0]),
         .crossing_valid(crossbar_valid),
         .crossing_error(crossbar_error),
         .slot_data     (slot_data[175:0]),
@@ -635,7 +609,7 @@ module gila_tpg (
         .bx_q          (bx_q),
         .core_rst      (core_rst),
         .scan_en       (scan_en),
-        .slot_in       (crossbar_slot[351:176]),
+        .slot_half     (crossbar_slot[175:88]),
         .crossing_valid(crossbar_valid),
         .crossing_error(crossbar_error),
         .slot_data     (slot_data[351:176]),
@@ -648,7 +622,7 @@ module gila_tpg (
         .bx_q          (bx_q),
         .core_rst      (core_rst),
         .scan_en       (scan_en),
-        .slot_in       (crossbar_slot[527:352]),
+        .slot_half     (crossbar_slot[263:176]),
         .crossing_valid(crossbar_valid),
         .crossing_error(crossbar_error),
         .slot_data     (slot_data[527:352]),
@@ -661,7 +635,7 @@ module gila_tpg (
         .bx_q          (bx_q),
         .core_rst      (core_rst),
         .scan_en       (scan_en),
-        .slot_in       (crossbar_slot[703:528]),
+        .slot_half     (crossbar_slot[351:264]),
         .crossing_valid(crossbar_valid),
         .crossing_error(crossbar_error),
         .slot_data     (slot_data[703:528]),

@@ -3,7 +3,7 @@ module slot_register (
     input  logic         bx_q,
     input  logic         core_rst,
     input  logic         scan_en,
-    input  logic [175:0] slot_in,
+    input  logic [87:0]  slot_half,
     input  logic         crossing_valid,
     input  logic         crossing_error,
     output logic [175:0] slot_data,
@@ -11,7 +11,21 @@ module slot_register (
     output logic         slot_error
 );
 
-    logic slot_clk;
+    logic        lower_clk;
+    logic        slot_clk;
+    logic [87:0] lower_half;
+
+    // lower halves at E5
+    clock_gate u_lower_gate (
+        .clk        (clk),
+        .enable     (bx_q),
+        .test_enable(scan_en),
+        .gated_clk  (lower_clk)
+    );
+
+    always_ff @(posedge lower_clk) begin
+        lower_half <= slot_half;
+    end
 
     // slot registers at E6
     clock_gate u_slot_gate (
@@ -22,7 +36,9 @@ module slot_register (
     );
 
     always_ff @(posedge slot_clk) begin
-        slot_data <= slot_in;
+        for (int s = 0; s < 8; s++) begin
+            slot_data[22*s +: 22] <= {slot_half[11*s +: 11], lower_half[11*s +: 11]};
+        end
         slot_error <= crossing_error;
     end
 

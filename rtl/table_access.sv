@@ -15,13 +15,12 @@ module table_access (
     output logic [8:0]   table_addr,
     output logic [31:0]  table_wdata,
     output logic [3:0]   table_wstrb,
-    input  logic [255:0] read_a,
-    input  logic [255:0] read_b
+    output logic         table_from_b,
+    input  logic [255:0] table_word
 );
 
     logic [2:0] bank;
     logic [1:0] pending;
-    logic       from_read_b;
 
     // request register
     always_ff @(posedge clk) begin
@@ -53,10 +52,10 @@ module table_access (
     // the edge after the bank latched the address.
     always_ff @(posedge clk) begin
         if (pending[1]) begin
-            from_read_b <= bx_q;
+            table_from_b <= bx_q;
         end
     end
 
-    assign tbl_rdata = from_read_b ? read_b[32*bank +: 32] : read_a[32*bank +: 32];
+    assign tbl_rdata = table_word[32*bank +: 32];
 
 endmodule

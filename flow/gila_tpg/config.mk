@@ -32,7 +32,6 @@ export VERILOG_FILES = $(addprefix $(PROJECT_HOME)/rtl/, \
   table_access.sv \
   table_bank.sv \
   bank_read.sv \
-  source_register.sv \
   crossbar_slice.sv \
   crossbar.sv \
   slot_register.sv \
@@ -44,7 +43,7 @@ export SYNTH_BLACKBOXES = tower_pair
 export SDC_FILE = $(PROJECT_HOME)/constraints/gila_tpg/flow.sdc
 export LEVEL_SDC = $(SDC_FILE)
 
-# Every module keeps its hierarchy, so that the 22 crossbar slices stay
+# Every module keeps its hierarchy, so that the 11 crossbar slices stay
 # apart. The stock ABC script and adder map are used, because the settings
 # for arithmetic at size (ABC_AREA with -noabc and no adder map) gave 72,868
 # cells, 56,292 of them in the crossbar, against 29,332 with the stock ones.
@@ -87,6 +86,7 @@ export SKIP_REPORT_METRICS = 1
 # nearest free row can lie 300 um away from one over the middle of a
 # partition.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {800 500}
+export PRE_GLOBAL_PLACE_TCL = $(LEVEL_HOME)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_HOME)/global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(COMMON_HOME)/padding.tcl
 
@@ -98,13 +98,11 @@ export HOLD_SLACK_MARGIN = 0.05
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_HOME)/global_route.tcl
-# The crossbar's exit channel still overflows at placement, so this pass
-# routes with the congestion left in, after one rip-up iteration of global
-# routing (5 took 38 minutes, run record route-01), and stops detailed
-# routing after 4 iterations, to show every remaining problem of the top
-# in one run. The overflow is listed as open.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 1 -congestion_report_iter_step 1 -verbose -allow_congestion
-export DETAILED_ROUTE_END_ITERATION = 4
+# Global routing may finish with congestion left, so that a congested pass
+# still reaches detailed routing and shows every remaining problem of the
+# top. Detailed routing stops after 20 iterations.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+export DETAILED_ROUTE_END_ITERATION = 20
 # The repair after global routing is left out, because with both corners
 # loaded the AXI clock's latency mixes them and the scan links into the AXI
 # registers read about 5 ns short of hold (run record cts-01). Hold is

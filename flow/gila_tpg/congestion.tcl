@@ -5,7 +5,8 @@ read_db $::env(CONGESTION_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 source $::env(PLATFORM_DIR)/make_tracks.tcl
-set_global_routing_layer_adjustment met1-met5 0.2
+set_global_routing_layer_adjustment met1-met4 0.2
+set_global_routing_layer_adjustment met5 0.0
 set_routing_layers -signal met1-met5 -clock met3-met5
 
 set report $::env(CONGESTION_REPORT)

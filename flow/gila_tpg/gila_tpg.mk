@@ -18,7 +18,9 @@ gila_tpg_floorplan_inputs := \
   flow/gila_tpg/floorplan.tcl \
   flow/common/scan.tcl
 gila_tpg_global_place_inputs := \
+  flow/gila_tpg/pre_global_place.tcl \
   flow/gila_tpg/read_registers.tcl \
+  flow/gila_tpg/crossbar_registers.tcl \
   flow/gila_tpg/global_place.tcl \
   flow/common/scan.tcl \
   flow/common/checks.tcl

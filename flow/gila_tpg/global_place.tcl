@@ -1,6 +1,14 @@
 source flow/common/scan.tcl
 source flow/common/checks.tcl
-source flow/gila_tpg/read_registers.tcl
+
+# read registers, firm through global placement
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+source flow/gila_tpg/crossbar_registers.tcl
 
 # the top's own chain, bit 0, from the south edge below the band
 scan_stitch {scan_in[0]} {scan_out[0]}

@@ -1,5 +1,11 @@
 source [file join [file dirname [info script]] .. common padding.tcl]
 
+# layer derating
+# met5 is the only horizontal layer over the banks and partitions, and with
+# two tracks to a gcell the stock 20% derating leaves it one.
+set_global_routing_layer_adjustment met1-met4 0.2
+set_global_routing_layer_adjustment met5 0.0
+
 # The flow's incremental global routes after repair and power recovery run
 # without -allow_congestion, so a pass that is allowed to finish congested
 # stopped there (GRT-0116, run record route-01). They get the flag here.

@@ -1,9 +1,10 @@
 # read registers
-# Each bank's read registers are moved next to the dout pin that they
-# sample, in the rows just outside the bank's keep-out, because the read
-# data settles only after the falling edge. The global placer left them on
-# average 770 um from their pins (run record place-03). Detailed placement
-# legalizes them where they are put here.
+# Each bank's read registers are put next to the dout pin that they sample,
+# in the rows just outside the bank's keep-out, because the read data
+# settles only after the falling edge. The global placer left them on
+# average 770 um from their pins (run record place-03). They stay firm
+# through global placement, so that the entry and half selection behind
+# them is placed beside them, and detailed placement legalizes them.
 source [file join [file dirname [info script]] regions.tcl]
 
 set block [ord::get_db_block]
@@ -87,6 +88,7 @@ foreach bank_inst [$block getInsts] {
         set x [expr {$x0 + (($x - $x0 + $site - 1) / $site) * $site}]
         $flop setOrient $orient
         $flop setLocation $x $y
+        $flop setPlacementStatus FIRM
         set x_next [expr {$x + $width}]
         incr moved
       }
