@@ -38,6 +38,7 @@
       "rtl/link_aligner.sv",
       "rtl/bank_read.sv",
       "rtl/table_access.sv",
+      "rtl/table_request.sv",
       "rtl/crossbar_slice.sv",
       "rtl/crossbar.sv",
       "rtl/slot_register.sv",

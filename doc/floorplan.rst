@@ -164,6 +164,12 @@ test signals. ``met5`` is the only horizontal layer over the banks and the
 partitions. With two of its tracks to a gcell, the stock 20% derating
 would leave one, so the global router does not derate ``met5``.
 
+The banks block every vertical layer, so no net can cross a bank column
+from one row to the next. The table write bus therefore has one request
+register for each bank row, which the placer puts in the band beside its
+row, and the bus reaches each row up the band and then its two banks along
+the row. The top's scan chain runs in rows for the same reason.
+
 The crossbar was first built 22 bits wide and loaded once per crossing. Its
 16,791 cells, 704 source bits, 704 outputs and 160 map bits did not fit the
 band and the exit channel: the first global route of run ``place-04``

@@ -3,18 +3,10 @@ module table_access (
     input  logic         bx_q,
     input  logic         core_rst,
     input  logic         tbl_req,
-    input  logic         tbl_write,
     input  logic [2:0]   tbl_bank,
-    input  logic [8:0]   tbl_addr,
-    input  logic [31:0]  tbl_wdata,
-    input  logic [3:0]   tbl_wstrb,
     output logic         tbl_done,
     output logic [31:0]  tbl_rdata,
     output logic [7:0]   table_select,
-    output logic         table_write,
-    output logic [8:0]   table_addr,
-    output logic [31:0]  table_wdata,
-    output logic [3:0]   table_wstrb,
     output logic         table_from_b,
     input  logic [255:0] table_word
 );
@@ -22,14 +14,10 @@ module table_access (
     logic [2:0] bank;
     logic [1:0] pending;
 
-    // request register
+    // bank of the request
     always_ff @(posedge clk) begin
         if (tbl_req) begin
             bank <= tbl_bank;
-            table_write <= tbl_write;
-            table_addr <= tbl_addr;
-            table_wdata <= tbl_wdata;
-            table_wstrb <= tbl_wstrb;
         end
     end
 

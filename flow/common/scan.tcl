@@ -77,13 +77,21 @@ proc port_buffer { port_name input_net output_net } {
 
 # One chain by location: columns of scan flops, up the first and down the
 # next, from the south-west corner to the south-east corner. An even number
-# of columns ends the chain at the bottom, next to scan_out.
-proc scan_stitch { scan_in_port scan_out_port } {
+# of columns ends the chain at the bottom, next to scan_out. With rows, the
+# chain runs east along the first row of flops and west along the next,
+# which keeps its links off macros that stand in columns.
+proc scan_stitch { scan_in_port scan_out_port {direction columns} } {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
-    set core_width [expr {[$core xMax] - [$core xMin]}]
-    set columns [expr {2 * max(1, round([ord::dbu_to_microns $core_width] / 40.0))}]
-    set column_width [expr {double($core_width) / $columns}]
+    if {$direction eq "rows"} {
+        set core_start [$core yMin]
+        set core_span [expr {[$core yMax] - [$core yMin]}]
+    } else {
+        set core_start [$core xMin]
+        set core_span [expr {[$core xMax] - [$core xMin]}]
+    }
+    set columns [expr {2 * max(1, round([ord::dbu_to_microns $core_span] / 40.0))}]
+    set column_width [expr {double($core_span) / $columns}]
 
     set flops {}
     foreach inst [$block getInsts] {
@@ -93,7 +101,10 @@ proc scan_stitch { scan_in_port scan_out_port } {
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set column [expr {min($columns - 1, int(($x - [$core xMin]) / $column_width))}]
+        if {$direction eq "rows"} {
+            lassign [list $y $x] x y
+        }
+        set column [expr {min($columns - 1, int(($x - $core_start) / $column_width))}]
         set key [expr {$column % 2 == 0 ? $y : -$y}]
         lappend flops [list $column $key $inst]
     }

@@ -30,6 +30,7 @@ export VERILOG_FILES = $(addprefix $(PROJECT_HOME)/rtl/, \
   link_input.sv \
   link_aligner.sv \
   table_access.sv \
+  table_request.sv \
   table_bank.sv \
   bank_read.sv \
   crossbar_slice.sv \

@@ -11,7 +11,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 source flow/gila_tpg/crossbar_registers.tcl
 
 # the top's own chain, bit 0, from the south edge below the band
-scan_stitch {scan_in[0]} {scan_out[0]}
+# It runs in rows, because the banks block every vertical layer and a link
+# between flops above and below a bank would have to go round it.
+scan_stitch {scan_in[0]} {scan_out[0]} rows
 
 global_connect
 
