@@ -3,8 +3,8 @@ Gila-TPG design review
 
 The plan was reviewed twice against the requirements by working concrete
 cases through it (R1 to R10 in the first review, R11 to R14 in the second, R15 found while
-the RTL was written, R16 found by the first global routes of the top and R17 to R19 in
-the review of its fix),
+the RTL was written, R16 and R20 found by the first global routes of the top and R17 to R19 in
+the review of the fix of R16),
 and every fault found is listed below with the fix that the Gila-TPG
 specification now carries and the test or run that covers it.
 
@@ -245,3 +245,16 @@ specification now carries and the test or run that covers it.
        wires are counted in the band and exit channel budgets
        (specification, section Budgets).
      - the top's global route (run ``gila_tpg-place-05``)
+   * - R20
+     - The 60 um west margin held the four links' input registers and CRC
+       checks, about 780 cells beside each bank row, next to the port 1 pins
+       of the west banks, with about 150 vertical tracks. The global routes
+       of run ``gila_tpg-place-05`` overflowed there and spilled over the
+       west banks, and with the other fixes of that run in place the router
+       stopped with GRT-0228 at its second rip-up iteration.
+     - medium
+     - The west margin is 120 um. The band and the east column stand 60 um
+       further east, and the spine is 190 um wide, about 480 vertical tracks
+       against about 300 nets (specification, section Floorplan).
+     - the top's global route (run ``gila_tpg-place-06``: 4,365 overflowed
+       gcell edges after 10 iterations) and the floorplan check

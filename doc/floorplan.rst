@@ -60,27 +60,27 @@ Regions
      - y (um)
      - Contents
    * - west margin
-     - 0 to 59.9
+     - 0 to 119.9
      - 0 to 2206
      - link input registers, CRC checks and aligner
    * - west bank column
-     - 59.9 to 743
+     - 119.9 to 803
      - 60.36 to 2146.7
      - banks 0, 2, 4, 6 (mirrored)
    * - crossbar band
-     - 743 to 1043
+     - 803 to 1103
      - 0 to 2206
-     - AXI block (south end), source registers, crossbar (middle)
+     - AXI block (south end), table access, crossbar (middle)
    * - east bank column
-     - 1043 to 1726.1
+     - 1103 to 1786.1
      - 60.36 to 2146.7
      - banks 1, 3, 5, 7
    * - exit channel
-     - 0 to 1786
+     - 0 to 1846
      - 953 to 1254.06
      - crossbar outputs on their way to the spine
    * - spine
-     - 1786 to 2036
+     - 1846 to 2036
      - 0 to 2206
      - slot payload turning north and south, output register at its north end
    * - south strip
@@ -108,7 +108,11 @@ the south edge and ``dout1`` on the north edge, 141 to 531 um from the port 0
 edge. Bank 2 *L* is placed west of the band in orientation ``MY``, and bank
 2 *L* + 1 east of it in ``R0``, so port 0 of every bank faces the band and
 both read buses end within 531 um of it. The columns stand flush with the
-band (x = 743 and x = 1043), which leaves 59.9 um of margin outside each.
+band (x = 803 and x = 1103), which leaves 119.9 um of margin west of the west
+column and 59.9 um east of the east column. The west margin holds the link
+inputs and their CRC checks next to the port 1 pins of the west banks, and
+at 60 um it overflowed in global routing (run record ``place-05``), so it
+was widened at the cost of the spine, which is 190 um wide.
 
 Bank rows
 ~~~~~~~~~
@@ -241,10 +245,10 @@ on its track grid.
    * - AXI4-Lite, ``rst_n``, ``axi_rst_n``, ``bx_phase``, ``scan_en``,
        ``test_mode``, ``scan_in``, ``scan_out``
      - south (y = 0)
-     - below the band, from x = 746, 2.3 um pitch
+     - below the band, from x = 806, 2.3 um pitch
    * - ``clk``
      - south (y = 0)
-     - x = 1911, below the spine
+     - x = 1941, below the spine
 
 Power grid
 ----------
@@ -298,8 +302,8 @@ are legalized.
        no cell or strap in it
    * - ``gila_tpg``
      - banks
-     - eight, even banks ``MY`` against x = 743, odd banks ``R0`` against
-       x = 1043, ``clk0`` within 2 um of the band side, top edges 0.8 um
+     - eight, even banks ``MY`` against x = 803, odd banks ``R0`` against
+       x = 1103, ``clk0`` within 2 um of the band side, top edges 0.8 um
        (within 0.05 um) above a multiple of 6.9 um, both banks of a row level
    * - ``gila_tpg``
      - bank channels

@@ -103,7 +103,7 @@ owns. The primitive outputs leave on its two inner edges next to its corner
 ``tp_data[63:32]`` and ``tp_valid`` on its west edge. The link inputs enter
 on the west edge of the block. AXI4-Lite, the resets, ``bx_phase``, the test
 controls and scan are on the south edge below the crossbar band, and ``clk``
-on the south edge below the spine (x 1786 to 2036 um).
+on the south edge below the spine (x 1846 to 2036 um).
 
 Open items
 ----------

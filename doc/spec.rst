@@ -402,20 +402,20 @@ The outline is an L with the link team's notch in its northeast corner.
    * - notch (serializer and PLL)
      - 2036 to 3376
      - 1400 to 2206
-   * - west column of banks, 60 um west margin
-     - 0 to 743
+   * - west column of banks, 120 um west margin
+     - 0 to 803
      - 60 to 2146
    * - crossbar band
-     - 743 to 1043
+     - 803 to 1103
      - 0 to 2206
    * - east column of banks, 60 um east margin
-     - 1043 to 1786
+     - 1103 to 1846
      - 60 to 2146
    * - exit channel between bank rows 1 and 2
-     - 0 to 1786
+     - 0 to 1846
      - 953 to 1253
    * - spine
-     - 1786 to 2036
+     - 1846 to 2036
      - 0 to 2206
    * - partition array, 2 x 2
      - 2036 to 3376

@@ -189,9 +189,9 @@ if {$level eq "tower_pair"} {
 
 } elseif {$level eq "gila_tpg"} {
 
-  set band_west 743.0
-  set band_east 1043.0
-  set spine {1786.0 2036.0}
+  set band_west 803.0
+  set band_east 1103.0
+  set spine {1846.0 2036.0}
   set notch {2036.0 1400.0 3376.0 2206.0}
   set keepout 8.0
 

@@ -5,8 +5,8 @@ set notch {2036.0 1400.0 3376.0 2206.0}
 
 # bank columns either side of the crossbar band
 set bank_master sky130_sram_2kbyte_1rw1r_32x512_8
-set band {743.0 1043.0}
-set spine {1786.0 2036.0}
+set band {803.0 1103.0}
+set spine {1846.0 2036.0}
 set bank_margin 60.0
 set bank_channels {60.0 300.0 60.0}
 
