@@ -6,6 +6,15 @@ source [file join [file dirname [info script]] .. common padding.tcl]
 set_global_routing_layer_adjustment met1-met4 0.2
 set_global_routing_layer_adjustment met5 0.0
 
+# Clock nets route without the tree's non-default rules. The router dropped
+# them one net at a time to relieve congestion and started its rip-up
+# iterations again after each, twelve times over (run record place-06).
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # The flow's incremental global routes after repair and power recovery run
 # without -allow_congestion, so a pass that is allowed to finish congested
 # stopped there (GRT-0116, run record route-01). They get the flag here.

@@ -81,22 +81,24 @@ foreach inst [$block getInsts] {
 }
 
 # AXI clock gate
-# The tree builder strings delay buffers in front of the AXI clock gate
-# until the registers behind it are about 5 ns later than the core
-# registers. Buffers are taken out of that string, nearest the gate first,
-# until the AXI registers are no later than the core registers on average.
+# The tree builder strings delay buffers in front of the AXI clock gate. With
+# both corners loaded the AXI registers' latency mixes the corners, and a
+# mean taken here read 5.8 ns while a session with the slow corner alone put
+# them at 8.33 ns against 5.31 ns for the core registers (run record
+# place-06). Every buffer of the string is therefore taken out, which leaves
+# the gate on its leaf of the tree like any core register.
 set gate_clock [[$block findInst u_aclk_gate/u_cell] findITerm CLK]
 set removed 0
-while {[mean_clock_arrival aclk slow] > [mean_clock_arrival clk slow]} {
+while {1} {
   set buffer [[$gate_clock getNet] getFirstOutput]
   if {$buffer eq "NULL" || ![string match *delaybuf* [[$buffer getInst] getName]]} {
     break
   }
   remove_buffers [[$buffer getInst] getName]
-  estimate_parasitics -placement
   incr removed
 }
-puts [format "aclk: %d delay buffers removed, registers at %.3f ns against %.3f ns for clk" \
+estimate_parasitics -placement
+puts [format "aclk: %d delay buffers removed, registers at %.3f ns against %.3f ns for clk, both corners loaded" \
   $removed [mean_clock_arrival aclk slow] [mean_clock_arrival clk slow]]
 
 global_connect
