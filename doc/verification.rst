@@ -104,23 +104,25 @@ partition for the views that the top's synthesis reads, gave
      - Survivors
    * - ``gila_tpg``
      - 8 runs and 3 extra runs pass
+     - pass, 100% of lines and 98.2% of branches
      - pass
-     - pass
-     - 100, 101, 106, 108, 110
+     - 15, 100, 101, 106, 107, 109
    * - ``tower_pair`` (tested through the top bench and its own)
      - pass
      - pass
      - pass
      - none
 
-The five survivors of the top were judged to change nothing at the pins
-under any stimulus that the specification allows. Mutants 101 and 106 hold
-the partition's input and output registers loading every cycle, which the
-top cannot show because its slot registers load once per crossing; the
-partition bench catches them at its own level. Mutants 100 and 108 remove
-an enable in the aligner's valid pipeline that is redundant while
-``bx_phase`` alternates. Mutant 110 changes the table strobe register only
-while the bank is idle.
+The top's figures come from the same command on commit ``55d0cae``, which
+has the half-width crossbar. Its six survivors were judged to change
+nothing at the pins under any stimulus that the specification allows.
+Mutants 15 and 107 change the crossbar's valid bit only in the cycles after
+E6 and E4, in which ``bx_q`` is high and the slot register does not read
+it. Mutants 101 and 106 hold the partition's input and output registers
+loading every cycle, which the top cannot show because its slot registers
+load once per crossing; the partition bench catches them at its own level.
+Mutants 100 and 109 remove an enable in the aligner's valid pipeline that
+is redundant while ``bx_phase`` alternates.
 
 The whole sign-off run of the routed partition (``signoff run
 signoff/tower_pair.toml --record``, commit ``c13da69``) gave SIGNOFF PASS

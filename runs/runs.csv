@@ -20,3 +20,5 @@ gila_tpg-place-04,gila_tpg,detailed placement and global route (overflow),0.377,
 gila_tpg-cts-01,gila_tpg,clock tree,0.013,0.000,-0.438,,,,8240517
 gila_tpg-route-01,gila_tpg,global route (stopped GRT-0116),,,,101927,,,683eb71
 gila_tpg-route-02,gila_tpg,global route and antenna repair (stopped),,,,125785,,,b1d24b7
+gila_tpg-place-05,gila_tpg,clock tree and global route (overflow),0.806,0.000,-0.012,10209,,,58a18ef
+gila_tpg-place-06,gila_tpg,clock tree and global route (overflow),0.726,0.000,-0.090,4365,,,55d0cae
