@@ -15,6 +15,9 @@ The ports and registers are specified in the interface description. This
 document gives the data flow, the arithmetic, the clocking, the floorplan and
 the budgets from which the implementation is derived.
 
+The RTL is frozen at commit ``2a81f4e``. A later change to ``rtl/`` needs a
+reason from a report, a review or a failing test, named in its commit.
+
 Clocks and crossings
 --------------------
 

@@ -15,6 +15,15 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# Antennas are repaired after detailed routing only. After global routing
+# the repair's own incremental reroute of the congested top had not ended
+# after 13 minutes here and 65 minutes in run route-02, while the detailed
+# router's repair follows each of its passes.
+rename repair_antennas repair_antennas_stock
+proc repair_antennas { args } {
+  puts "antenna repair left to detailed routing"
+}
+
 # The flow's incremental global routes after repair and power recovery run
 # without -allow_congestion, so a pass that is allowed to finish congested
 # stopped there (GRT-0116, run record route-01). They get the flag here.
