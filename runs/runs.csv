@@ -22,3 +22,5 @@ gila_tpg-route-01,gila_tpg,global route (stopped GRT-0116),,,,101927,,,683eb71
 gila_tpg-route-02,gila_tpg,global route and antenna repair (stopped),,,,125785,,,b1d24b7
 gila_tpg-place-05,gila_tpg,clock tree and global route (overflow),0.806,0.000,-0.012,10209,,,58a18ef
 gila_tpg-place-06,gila_tpg,clock tree and global route (overflow),0.726,0.000,-0.090,4365,,,55d0cae
+gila_tpg-route-03,gila_tpg,detailed route (stopped at 29045 violations; 3-iteration copy to GDS with 44354),,,,6394,44354,,55d0cae
+tower_pair-signoff-02,tower_pair,final (SIGNOFF PASS),0.363,0.000,0.067,0,0,186768,55d0cae

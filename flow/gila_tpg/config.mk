@@ -109,3 +109,6 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # registers read about 5 ns short of hold (run record cts-01). Hold is
 # mended by the ECO on the routed database, one corner at a time.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# final
+export PRE_FINAL_REPORT_TCL = $(LEVEL_HOME)/final_report.tcl

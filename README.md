@@ -9,47 +9,48 @@ The top level `gila_tpg` is an L-shaped block with the eight banks around
 the crossbar band, and four instances of the hardened partition `tower_pair`
 form the primitives. The partition is signed off; the top is not.
 
-![top level after placement](runs/gila_tpg/place-04.png)
+![top level, cells of the routed database of run gila_tpg-route-03](runs/gila_tpg/route-03.png)
 
 ## Targets and results
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| sign-off of the partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/tower_pair.toml --record` (c13da69) |
+| sign-off of the partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run signoff/tower_pair.toml` on the rebuilt partition (commit after 55d0cae; first pass c13da69) |
 | core clock, slow corner, partition | 12.475 ns | +0.363 ns setup, +0.067 ns hold at sign-off on the routed layout | same |
-| core clock, slow corner, top | 12.475 ns | +0.013 ns setup after the clock tree; hold -0.438 ns (slow) and -0.344 ns (fast) on the scan links into the AXI registers; placement parasitics, one corner a session | `gila_tpg-cts-01` (8240517) |
-| top routing | no overflow | 89,508 overflowed gcell edges at placement, 101,927 after the clock tree (open) | `gila_tpg-place-04`, `gila_tpg-route-01` (683eb71) |
-| top GDS and sign-off | SIGNOFF PASS | not reached: global routing stopped with congestion | `gila_tpg-route-01` |
-| bank access latency | 7 core cycles on every route | 7 on all 1,024 source-to-slot routes | bench run `route` (5261c38) |
-| throughput | 2 core cycles per crossing | 2.0 | bench run `workload` (5261c38) |
+| core clock, slow corner, top | 12.475 ns | +0.726 ns setup after the clock tree; hold -0.090 ns (slow) and -0.029 ns (fast) on 17 and 18 endpoints (bank 5 and 7 `din0`/`wmask0`, link input registers); placement parasitics, one corner a session | `gila_tpg-place-06` (55d0cae) |
+| top routing | no overflow, no DRC | 6,394 overflowed gcell edges after the clock tree; detailed routing did not converge (29,045 violations after 9 iterations, two thirds over the banks) | `gila_tpg-route-03` |
+| top GDS and sign-off | SIGNOFF PASS | a GDS of a 3-iteration detailed route (44,354 violations) exists; the whole sign-off run of the top is not yet made | `gila_tpg-route-03` |
+| bank access latency | 7 core cycles on every route | 7 on all 1,024 source-to-slot routes | bench run `route` (2a81f4e) |
+| throughput | 2 core cycles per crossing | 2.0 | bench run `workload` (2a81f4e) |
 | partition size | near 14,000 cells | 13,056 synthesized, 13,787 placed (EF_THRESHOLDS = 6) | `scripts/check_targets.tcl` on the routed partition |
-| top size | about 18,000 cells | 24,989 synthesized (12 of them macros), 33,326 placed without taps | `gila_tpg-place-04` (8240517) |
-| cells as placed, all levels | about 74,000 and 8 SRAMs | 88,474 without taps, 8 banks and 4 partitions | `scripts/check_targets.tcl` on `gila_tpg-place-04` |
+| top size | about 18,000 cells | 20,821 synthesized (12 of them macros) | synthesis of 2a81f4e |
 | partition starting utilization | 52% | 52.5% synthesized, 57.2% with scan flops | `scripts/check_targets.tcl` |
 | plain channels between partitions | at most 40 um | 39.94 and 40.00 um | `scripts/check_targets.tcl` on `gila_tpg-place-04` |
-| static IR drop | 3% per rail over both levels | partition 0.0083% (VDD), 0.0072% (VSS); top not measured | partition sign-off (c13da69) |
-| DRC, LVS, antennas | clean | partition clean at sign-off; top not routed | partition sign-off (c13da69) |
+| static IR drop | 3% per rail over both levels | partition 0.0083% (VDD), 0.0072% (VSS); top not measured | partition sign-off |
+| DRC, LVS, antennas | clean | partition clean at sign-off; top not clean (see top routing) | partition sign-off |
 
 Figures of the top rest on the banks' typical-only view and are estimates.
+The RTL is frozen at commit `2a81f4e`.
 
 ## Status
 
-The partition `tower_pair` is signed off. The top is placed and has its
-clock tree, but the crossbar and its 704 outputs overflow the band and the
-exit channel (run records `place-03`, `place-04` and `route-01` in
-`runs/gila_tpg/`), so the top has no detailed routing, GDS or whole
-sign-off run yet. The next step is to bring the crossbar's wiring down,
-which will need a change to its RTL. For that reason the RTL is not frozen
-yet.
+The partition `tower_pair` is signed off. The top now has an 11-bit
+crossbar used in both cycles of a crossing (design review R16 to R19), one
+table request register per bank row, a scan chain in rows and a 120 um west
+margin (R20), which brought the global route overflow from about 90,000 to
+6,394 gcell edges (run records `place-05`, `place-06` and `route-03` in
+`runs/gila_tpg/`). What is left lies over banks 1 and 3 and at the port 0
+corners, and detailed routing does not converge on it, so the top is not
+signed off and its whole sign-off run is still to be made on a clean route.
 
 The project's own checks are written and were each seen to fail on a bad
-input: the scan shift simulation (`scripts/scan_shift.sh`, all six chains
-pass on the placed top), the four-state simulation (`scripts/four_state.sh`,
-passes), flat timing across the hierarchy (`scripts/flat_timing.sh`, passes
-on the partition, waits for the routed top), the targets that sign-off
-does not measure (`scripts/check_targets.tcl`, fails on the missing top IR
-figures) and the SRAM read window (`scripts/sram_read_window.sh`). Every
-open item is listed in `signoff/pending`.
+input: the scan shift simulation (`scripts/scan_shift.sh`), the four-state
+simulation (`scripts/four_state.sh`), flat timing across the hierarchy
+(`scripts/flat_timing.sh`, passes on the partition), the targets that
+sign-off does not measure (`scripts/check_targets.tcl`, fails on the
+missing top IR figures) and the SRAM read window
+(`scripts/sram_read_window.sh`). On the top they wait for a clean route.
+Every open item is listed in `signoff/pending`.
 
 ## Tools
 
