@@ -19,6 +19,8 @@ SRAM_LEF ?= $(KIT_HOME)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 SRAM_LIB ?= $(KIT_HOME)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 
 export ADDITIONAL_LEFS = $(SRAM_LEF) $(TOWER_PAIR_LEF)
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
+  $(PROJECT_HOME)/build/tower_pair/results/6_final.gds
 export ADDITIONAL_LIBS = $(SRAM_LIB) $(TOWER_PAIR_SLOW_LIB)
 
 # synthesis

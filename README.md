@@ -19,7 +19,7 @@ form the primitives. The partition is signed off; the top is not.
 | core clock, slow corner, partition | 12.475 ns | +0.363 ns setup, +0.067 ns hold at sign-off on the routed layout | same |
 | core clock, slow corner, top | 12.475 ns | +0.726 ns setup after the clock tree; hold -0.090 ns (slow) and -0.029 ns (fast) on 17 and 18 endpoints (bank 5 and 7 `din0`/`wmask0`, link input registers); placement parasitics, one corner a session | `gila_tpg-place-06` (55d0cae) |
 | top routing | no overflow, no DRC | 6,394 overflowed gcell edges after the clock tree; detailed routing did not converge (29,045 violations after 9 iterations, two thirds over the banks) | `gila_tpg-route-03` |
-| top GDS and sign-off | SIGNOFF PASS | a GDS of a 3-iteration detailed route (44,354 violations) exists; the whole sign-off run of the top is not yet made | `gila_tpg-route-03` |
+| top GDS and sign-off | SIGNOFF PASS | a GDS (122 MB, banks and partitions merged) of a 3-iteration detailed route with 44,354 violations exists; the whole sign-off run of the top is not yet made | `gila_tpg-route-03` |
 | bank access latency | 7 core cycles on every route | 7 on all 1,024 source-to-slot routes | bench run `route` (2a81f4e) |
 | throughput | 2 core cycles per crossing | 2.0 | bench run `workload` (2a81f4e) |
 | partition size | near 14,000 cells | 13,056 synthesized, 13,787 placed (EF_THRESHOLDS = 6) | `scripts/check_targets.tcl` on the routed partition |
