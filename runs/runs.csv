@@ -24,3 +24,4 @@ gila_tpg-place-05,gila_tpg,clock tree and global route (overflow),0.806,0.000,-0
 gila_tpg-place-06,gila_tpg,clock tree and global route (overflow),0.726,0.000,-0.090,4365,,,55d0cae
 gila_tpg-route-03,gila_tpg,detailed route (stopped at 29045 violations; 3-iteration copy to GDS with 44354),,,,6394,44354,,55d0cae
 tower_pair-signoff-02,tower_pair,final (SIGNOFF PASS),0.363,0.000,0.067,0,0,186768,55d0cae
+gila_tpg-signoff-01,gila_tpg,final of route-03 (SIGNOFF FAIL),-1.481,,-0.832,6394,44354,387600,ad4d788

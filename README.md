@@ -19,7 +19,7 @@ form the primitives. The partition is signed off; the top is not.
 | core clock, slow corner, partition | 12.475 ns | +0.363 ns setup, +0.067 ns hold at sign-off on the routed layout | same |
 | core clock, slow corner, top | 12.475 ns | +0.726 ns setup after the clock tree; hold -0.090 ns (slow) and -0.029 ns (fast) on 17 and 18 endpoints (bank 5 and 7 `din0`/`wmask0`, link input registers); placement parasitics, one corner a session | `gila_tpg-place-06` (55d0cae) |
 | top routing | no overflow, no DRC | 6,394 overflowed gcell edges after the clock tree; detailed routing did not converge (29,045 violations after 9 iterations, two thirds over the banks) | `gila_tpg-route-03` |
-| top GDS and sign-off | SIGNOFF PASS | a GDS (122 MB, banks and partitions merged) of a 3-iteration detailed route with 44,354 violations exists; the whole sign-off run of the top is not yet made | `gila_tpg-route-03` |
+| top GDS and sign-off | SIGNOFF PASS | SIGNOFF FAIL on the GDS of a 3-iteration detailed route (44,354 violations): 19 checks pass, 12 fail (routing, DRC, LVS, antenna, slack at setup -1.481 ns and hold -0.832 ns, clocks, electrical, crossings, parasitics, power, IR, record) | `gila_tpg-signoff-01` (ad4d788) |
 | bank access latency | 7 core cycles on every route | 7 on all 1,024 source-to-slot routes | bench run `route` (2a81f4e) |
 | throughput | 2 core cycles per crossing | 2.0 | bench run `workload` (2a81f4e) |
 | partition size | near 14,000 cells | 13,056 synthesized, 13,787 placed (EF_THRESHOLDS = 6) | `scripts/check_targets.tcl` on the routed partition |
@@ -41,7 +41,7 @@ margin (R20), which brought the global route overflow from about 90,000 to
 6,394 gcell edges (run records `place-05`, `place-06` and `route-03` in
 `runs/gila_tpg/`). What is left lies over banks 1 and 3 and at the port 0
 corners, and detailed routing does not converge on it, so the top is not
-signed off and its whole sign-off run is still to be made on a clean route.
+signed off. Its first whole sign-off run, on a GDS of an unconverged detailed route, is recorded in `runs/gila_tpg/signoff-01.rst`.
 
 The project's own checks are written and were each seen to fail on a bad
 input: the scan shift simulation (`scripts/scan_shift.sh`), the four-state
