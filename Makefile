@@ -34,8 +34,8 @@ $(1)-cts: $(1)-place
 $(1)-route: $(1)-cts
 	$(STAGE) $(1) route cts $$($(1)_route_inputs)
 
-$(1)-final: $(1)-route
-	$(STAGE) $(1) final route $$($(1)_final_inputs)
+$(1)-final: $(1)-$$($(1)_final_after)
+	$(STAGE) $(1) final $$($(1)_final_after) $$($(1)_final_inputs)
 
 $(1)-abstract: $(1)-$$($(1)_abstract_stage)
 	flow/common/abstract.sh $(1) $$($(1)_abstract_source) slow
@@ -63,6 +63,7 @@ tower_pair_place_inputs := flow/common/padding.tcl
 tower_pair_cts_inputs := flow/common/padding.tcl flow/common/post_cts.tcl
 tower_pair_route_inputs := flow/tower_pair/global_route.tcl flow/common/padding.tcl
 tower_pair_final_inputs :=
+tower_pair_final_after := route
 tower_pair_abstract_stage := final
 tower_pair_abstract_source := 6_final
 

@@ -258,3 +258,20 @@ specification now carries and the test or run that covers it.
        against about 300 nets (specification, section Floorplan).
      - the top's global route (run ``gila_tpg-place-06``: 4,365 overflowed
        gcell edges after 10 iterations) and the floorplan check
+   * - R21
+     - Nets with pins on both sides of a bank: cells of table access and
+       the crossbar placed south of bank 3 or beside the east column,
+       register block and read logic cells in the strip between the east
+       column and the spine, scan links of the row-wise chain, and read
+       clock gates whose registers sit at both edges of their bank. Global
+       routing leaves such wires over the banks, where ``met1`` to ``met4``
+       have no capacity (about 4,500 of 6,600 overflowed gcell edges over
+       banks 1 and 3), and more rip-up iterations did not lower them; the
+       read clock nets gave 581 register clock pins over 150 ps.
+     - high
+     - Table access and crossbar cells are kept to their regions after
+       global placement, soft blockages cover the east strip beside the
+       banks, the top's scan chain runs in zones bounded by the bank
+       columns, and each read clock gate is cloned for each bank edge.
+     - the top's global route after the clock tree (run record
+       ``route-04`` and the run after it)

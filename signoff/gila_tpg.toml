@@ -41,6 +41,12 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each sampled by a two-stage synchronizer"
 
+[[crossing]]
+scheme = "static"
+from = ["u_pair*.cfg_rdata[22]", "u_pair*.cfg_rdata[23]", "u_pair*.cfg_rdata[30]", "u_pair*.cfg_rdata[31]"]
+to = ["u_reg_block.config_data"]
+reason = "reserved bits of the partition's configuration read data: config_registers drives bits 31:30 and 23:22 as 0 for every address, so they are constants, which the partition's timing view shows without a clock"
+
 [[extra_bench]]
 top = "gila_tpg_mode_tb"
 files = ["tb/gila_tpg_bench_pkg.sv", "tb/gila_tpg_mode_tb.sv"]

@@ -62,10 +62,18 @@ proc chain_net { port_name } {
 
 # Where buffer_ports left a scan port unbuffered, because the port had no
 # load or only a tie, a buffer is added at its pin.
+# A port's name without brackets (scan_in_0 for scan_in[0]), for the names
+# of the cells and nets added at it: a bracket inside an instance or net name
+# is read as a bus index from the SPEF, and sign-off's parasitics, power and
+# IR checks then miss the instance or net.
+proc bare_name { port_name } {
+    return [string map {[ _ ] {}} $port_name]
+}
+
 proc port_buffer { port_name input_net output_net } {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
-    set buffer [odb::dbInst_create $block $master "${port_name}_buffer"]
+    set buffer [odb::dbInst_create $block $master "[bare_name $port_name]_buffer"]
     [$buffer findITerm A] connect $input_net
     [$buffer findITerm X] connect $output_net
 
@@ -110,18 +118,74 @@ proc scan_stitch { scan_in_port scan_out_port {direction columns} } {
     }
     set flops [lsort -integer -index 1 $flops]
     set flops [lsort -integer -index 0 $flops]
-    if {[llength $flops] == 0} {
+    scan_connect $scan_in_port $scan_out_port [lmap flop $flops {lindex $flop 2}]
+    puts "scan: chain of [llength $flops] flops in $columns columns"
+}
+
+# The chain through zones: each zone is {x_min x_max up|down} in um, visited
+# in the order given, and runs in rows of about 40 um, east along one row and
+# west along the next, from its south end (up) or its north end (down). The
+# zones' edges are put on the macros' sides, so that no link has to cross a
+# macro from one side to the other.
+proc scan_stitch_zones { scan_in_port scan_out_port zones } {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set rows [expr {max(1, round([ord::dbu_to_microns [expr {[$core yMax] - [$core yMin]}]] / 40.0))}]
+    set row_height [expr {double([$core yMax] - [$core yMin]) / $rows}]
+
+    set zone_flops [lrepeat [llength $zones] {}]
+    foreach inst [$block getInsts] {
+        if {![string match {sky130_fd_sc_hd__s*df*} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set zone_index -1
+        set index 0
+        foreach zone $zones {
+            lassign $zone x_min x_max
+            if {$x >= [ord::microns_to_dbu $x_min] && $x < [ord::microns_to_dbu $x_max]} {
+                set zone_index $index
+                break
+            }
+            incr index
+        }
+        if {$zone_index < 0} {
+            error "[$inst getName] lies in no scan zone"
+        }
+        set row [expr {min($rows - 1, int(($y - [$core yMin]) / $row_height))}]
+        if {[lindex $zones $zone_index 2] eq "down"} {
+            set row [expr {$rows - 1 - $row}]
+        }
+        set key [expr {$row % 2 == 0 ? $x : -$x}]
+        lset zone_flops $zone_index [concat [lindex $zone_flops $zone_index] [list [list $row $key $inst]]]
+    }
+
+    set insts {}
+    foreach flops $zone_flops {
+        set flops [lsort -integer -index 1 $flops]
+        set flops [lsort -integer -index 0 $flops]
+        lappend insts {*}[lmap flop $flops {lindex $flop 2}]
+    }
+    scan_connect $scan_in_port $scan_out_port $insts
+    puts "scan: chain of [llength $insts] flops in [llength $zones] zones of $rows rows"
+}
+
+# Links the flops in the order given, from scan_in_port to scan_out_port.
+proc scan_connect { scan_in_port scan_out_port insts } {
+    set block [ord::get_db_block]
+    if {[llength $insts] == 0} {
         error "no scan flops to stitch"
     }
 
     set previous [chain_net $scan_in_port]
     if {$previous eq [[$block findBTerm $scan_in_port] getNet]} {
-        set buffered [odb::dbNet_create $block "${scan_in_port}_buffered"]
+        set buffered [odb::dbNet_create $block "[bare_name $scan_in_port]_buffered"]
         port_buffer $scan_in_port $previous $buffered
         set previous $buffered
     }
-    foreach flop $flops {
-        set inst [lindex $flop 2]
+    foreach inst $insts {
         set scan_data [$inst findITerm SCD]
         if {[$scan_data getNet] ne "NULL"} {
             error "[$inst getName] is already on a chain"
@@ -154,6 +218,4 @@ proc scan_stitch { scan_in_port scan_out_port {direction columns} } {
         }
         odb::dbNet_destroy $out_net
     }
-
-    puts "scan: chain of [llength $flops] flops in $columns columns"
 }

@@ -26,6 +26,7 @@ case $stage in
     place)        output=3_place.odb ;;
     cts)          output=4_cts.odb ;;
     route)        output=5_route.odb ;;
+    eco)          output=5_route.odb ;;
     final)        output=6_final.gds ;;
     *) echo "unknown stage $stage" >&2; exit 2 ;;
 esac
@@ -63,6 +64,8 @@ case $stage in
         orfs "$level" do-cts ;;
     route)
         orfs "$level" do-route ;;
+    eco)
+        "flow/$level/eco.sh" ;;
     final)
         orfs "$level" do-finish do-gds ;;
 esac

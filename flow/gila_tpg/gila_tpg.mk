@@ -18,16 +18,25 @@ gila_tpg_floorplan_inputs := \
   flow/gila_tpg/floorplan.tcl \
   flow/common/scan.tcl
 gila_tpg_global_place_inputs := \
+  flow/gila_tpg/regions.tcl \
   flow/gila_tpg/pre_global_place.tcl \
+  flow/gila_tpg/strip_blockages.tcl \
+  flow/gila_tpg/confine.tcl \
   flow/gila_tpg/read_registers.tcl \
   flow/gila_tpg/crossbar_registers.tcl \
   flow/gila_tpg/global_place.tcl \
   flow/common/scan.tcl \
   flow/common/checks.tcl
 gila_tpg_place_inputs := flow/common/padding.tcl
-gila_tpg_cts_inputs := flow/common/padding.tcl flow/gila_tpg/pre_cts.tcl flow/gila_tpg/post_cts.tcl
+gila_tpg_cts_inputs := flow/common/padding.tcl flow/gila_tpg/regions.tcl flow/gila_tpg/pre_cts.tcl flow/gila_tpg/post_cts.tcl
 gila_tpg_route_inputs := flow/common/padding.tcl flow/gila_tpg/global_route.tcl
 gila_tpg_final_inputs :=
+gila_tpg_final_after := eco
+
+# timing repair on the routed database, one corner a session
+.PHONY: gila_tpg-eco
+gila_tpg-eco: gila_tpg-route
+	$(STAGE) gila_tpg eco route flow/gila_tpg/eco.sh flow/gila_tpg/eco.tcl constraints/gila_tpg/func.sdc constraints/gila_tpg/clocks.sdc constraints/gila_tpg/interface.sdc
 gila_tpg_abstract_stage := final
 gila_tpg_abstract_source := 6_final
 

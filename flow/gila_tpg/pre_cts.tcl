@@ -16,3 +16,73 @@ foreach inst [$block getInsts] {
   }
 }
 puts "bank clock pins taken off the tree: $count"
+
+# Read clock gates by bank edge
+# Each read clock gate clocks registers at both edges of its bank, 417 um
+# apart, and a few beside it. The tree builder's H-tree for such a net gave
+# leaves that straddle the bank (an average sink wire of 1,075 um on
+# u_read5/read_a_clk, run record cts-02), and 581 register clock pins over
+# the specification's 150 ps at the typical corner before routing. So each
+# gate is cloned, one copy for the registers at the bank's north edge, one
+# for its south edge and one for the rest; the clones share the gate's
+# clock, enable and test enable, so each register keeps its enable.
+set clones 0
+foreach gate [$block getInsts] {
+  if {![regexp {^u_read(\d+)/u_read_[ab]_gate/u_cell$} [$gate getName] -> bank]} {
+    continue
+  }
+  set sram [$block findInst "u_bank$bank/u_sram"]
+  if {$sram eq "NULL"} {
+    utl::error FLW 832 "no bank $bank for [$gate getName]"
+  }
+  set box [$sram getBBox]
+  set gclk [[$gate findITerm GCLK] getNet]
+  set groups [dict create north {} south {} side {}]
+  foreach iterm [$gclk getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    if {$x >= [$box xMin] - 20000 && $x <= [$box xMax] + 20000 && $y >= [$box yMax]} {
+      dict lappend groups north $iterm
+    } elseif {$x >= [$box xMin] - 20000 && $x <= [$box xMax] + 20000 && $y < [$box yMin]} {
+      dict lappend groups south $iterm
+    } else {
+      dict lappend groups side $iterm
+    }
+  }
+  # the gate keeps the side group, or the largest if there is none
+  set keep side
+  if {[llength [dict get $groups side]] == 0} {
+    set keep south
+  }
+  dict for {group iterms} $groups {
+    if {$group eq $keep || [llength $iterms] == 0} {
+      continue
+    }
+    set name [$gate getName]_$group
+    set clone [odb::dbInst_create $block [$gate getMaster] $name]
+    set net [odb::dbNet_create $block "[$gclk getName]_$group"]
+    $net setSigType CLOCK
+    foreach pin {CLK GATE SCE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$clone findITerm GCLK] connect $net
+    set sx 0
+    set sy 0
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+      lassign [[$iterm getInst] getLocation] x y
+      incr sx $x
+      incr sy $y
+    }
+    set n [llength $iterms]
+    $clone setLocation [expr {$sx / $n}] [expr {$sy / $n}]
+    $clone setPlacementStatus PLACED
+    incr clones
+    puts "read clock gate [$gate getName]: $n $group registers on $name"
+  }
+}
+puts "read clock gate clones: $clones"
