@@ -25,3 +25,7 @@ gila_tpg-place-06,gila_tpg,clock tree and global route (overflow),0.726,0.000,-0
 gila_tpg-route-03,gila_tpg,detailed route (stopped at 29045 violations; 3-iteration copy to GDS with 44354),,,,6394,44354,,55d0cae
 tower_pair-signoff-02,tower_pair,final (SIGNOFF PASS),0.363,0.000,0.067,0,0,186768,55d0cae
 gila_tpg-signoff-01,gila_tpg,final of route-03 (SIGNOFF FAIL),-1.481,,-0.832,6394,44354,387600,ad4d788
+gila_tpg-route-04,gila_tpg,global route of place-06 with 60 rip-up iterations (stopped at 15),,,,6603,,,55d0cae
+gila_tpg-route-05,gila_tpg,clock tree and global route (confined modules; scan zones; gate clones),-0.10,,-2.64,3819,,,531a75d
+gila_tpg-route-06,gila_tpg,clock tree and global route (detour buffers; not kept),0.01,,-2.99,5391,,,531a75d
+gila_tpg-route-07,gila_tpg,global route of the clock tree (met1-met4 adjustment 0.2 against 0.1),0.01,,-2.99,240,,,531a75d

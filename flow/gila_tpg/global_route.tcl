@@ -2,8 +2,12 @@ source [file join [file dirname [info script]] .. common padding.tcl]
 
 # layer derating
 # met5 is the only horizontal layer over the banks and partitions, and with
-# two tracks to a gcell the stock 20% derating leaves it one.
-set_global_routing_layer_adjustment met1-met4 0.2
+# two tracks to a gcell the stock 20% derating leaves it one. On met1 to
+# met4 the stock 20% left the band and the channels beside the banks just
+# short of capacity, and their overflow spilled over the banks: 3,178
+# overflowed gcell edges with 0.2 and 240 with 0.1 on the same clock-tree
+# database (run record route-07).
+set_global_routing_layer_adjustment met1-met4 0.1
 set_global_routing_layer_adjustment met5 0.0
 
 # Clock nets route without the tree's non-default rules. The router dropped

@@ -23,9 +23,11 @@ puts "bank clock pins taken off the tree: $count"
 # leaves that straddle the bank (an average sink wire of 1,075 um on
 # u_read5/read_a_clk, run record cts-02), and 581 register clock pins over
 # the specification's 150 ps at the typical corner before routing. So each
-# gate is cloned, one copy for the registers at the bank's north edge, one
-# for its south edge and one for the rest; the clones share the gate's
-# clock, enable and test enable, so each register keeps its enable.
+# gate is cloned, so that one copy clocks the registers north of the bank's
+# middle and the other those south of it; the clones share the gate's clock,
+# enable and test enable, so each register keeps its enable. A first split
+# with a third group for the registers beside the bank still left 217 clock
+# pins over 150 ps, on nets that spanned the band and the east strip.
 set clones 0
 foreach gate [$block getInsts] {
   if {![regexp {^u_read(\d+)/u_read_[ab]_gate/u_cell$} [$gate getName] -> bank]} {
@@ -37,26 +39,22 @@ foreach gate [$block getInsts] {
   }
   set box [$sram getBBox]
   set gclk [[$gate findITerm GCLK] getNet]
-  set groups [dict create north {} south {} side {}]
+  set groups [dict create north {} south {}]
+  set middle [expr {([$box yMin] + [$box yMax]) / 2}]
   foreach iterm [$gclk getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
-    set inst [$iterm getInst]
-    lassign [$inst getLocation] x y
-    if {$x >= [$box xMin] - 20000 && $x <= [$box xMax] + 20000 && $y >= [$box yMax]} {
+    lassign [[$iterm getInst] getLocation] x y
+    if {$y >= $middle} {
       dict lappend groups north $iterm
-    } elseif {$x >= [$box xMin] - 20000 && $x <= [$box xMax] + 20000 && $y < [$box yMin]} {
-      dict lappend groups south $iterm
     } else {
-      dict lappend groups side $iterm
+      dict lappend groups south $iterm
     }
   }
-  # the gate keeps the side group, or the largest if there is none
-  set keep side
-  if {[llength [dict get $groups side]] == 0} {
-    set keep south
-  }
+  # the gate keeps the half it stands in
+  lassign [$gate getLocation] gate_x gate_y
+  set keep [expr {$gate_y >= $middle ? "north" : "south"}]
   dict for {group iterms} $groups {
     if {$group eq $keep || [llength $iterms] == 0} {
       continue
