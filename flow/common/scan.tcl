@@ -83,6 +83,19 @@ proc port_buffer { port_name input_net output_net } {
     $buffer setPlacementStatus PLACED
 }
 
+# Every scan flop, with the centre of its cell.
+proc scan_flops {} {
+    set flops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match {sky130_fd_sc_hd__s*df*} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return $flops
+}
+
 # One chain by location: columns of scan flops, up the first and down the
 # next, from the south-west corner to the south-east corner. An even number
 # of columns ends the chain at the bottom, next to scan_out. With rows, the
@@ -102,13 +115,8 @@ proc scan_stitch { scan_in_port scan_out_port {direction columns} } {
     set column_width [expr {double($core_span) / $columns}]
 
     set flops {}
-    foreach inst [$block getInsts] {
-        if {![string match {sky130_fd_sc_hd__s*df*} [[$inst getMaster] getName]]} {
-            continue
-        }
-        set box [$inst getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach flop [scan_flops] {
+        lassign $flop inst x y
         if {$direction eq "rows"} {
             lassign [list $y $x] x y
         }
@@ -134,13 +142,8 @@ proc scan_stitch_zones { scan_in_port scan_out_port zones } {
     set row_height [expr {double([$core yMax] - [$core yMin]) / $rows}]
 
     set zone_flops [lrepeat [llength $zones] {}]
-    foreach inst [$block getInsts] {
-        if {![string match {sky130_fd_sc_hd__s*df*} [[$inst getMaster] getName]]} {
-            continue
-        }
-        set box [$inst getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach flop [scan_flops] {
+        lassign $flop inst x y
         set zone_index -1
         set index 0
         foreach zone $zones {

@@ -17,8 +17,8 @@ form the primitives. The partition is signed off; the top is not.
 |---|---|---|---|
 | sign-off of the partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run signoff/tower_pair.toml` on the rebuilt partition (commit after 55d0cae; first pass c13da69) |
 | core clock, slow corner, partition | 12.475 ns | +0.363 ns setup, +0.067 ns hold at sign-off on the routed layout | same |
-| core clock, slow corner, top | 12.475 ns | +0.726 ns setup after the clock tree; hold -0.090 ns (slow) and -0.029 ns (fast) on 17 and 18 endpoints (bank 5 and 7 `din0`/`wmask0`, link input registers); placement parasitics, one corner a session | `gila_tpg-place-06` (55d0cae) |
-| top routing | no overflow, no DRC | 6,394 overflowed gcell edges after the clock tree; detailed routing did not converge (29,045 violations after 9 iterations, two thirds over the banks) | `gila_tpg-route-03` |
+| core clock, slow corner, top | 12.475 ns | +0.357 ns setup after the clock tree; hold -0.145 ns (slow, TNS -0.864 ns) and -0.024 ns (fast); placement parasitics, one corner a session | clock-tree database of `gila_tpg-route-07` (5b14d92) |
+| top routing | no overflow, no DRC | 240 overflowed gcell edges after the clock tree (from 6,394 in `gila_tpg-route-03`); detailed routing of this global route was started and has not finished | `gila_tpg-route-07` (5b14d92) |
 | top GDS and sign-off | SIGNOFF PASS | SIGNOFF FAIL on the GDS of a 3-iteration detailed route (44,354 violations): 19 checks pass, 12 fail (routing, DRC, LVS, antenna, slack at setup -1.481 ns and hold -0.832 ns, clocks, electrical, crossings, parasitics, power, IR, record) | `gila_tpg-signoff-01` (ad4d788) |
 | bank access latency | 7 core cycles on every route | 7 on all 1,024 source-to-slot routes | bench run `route` (2a81f4e) |
 | throughput | 2 core cycles per crossing | 2.0 | bench run `workload` (2a81f4e) |
@@ -34,14 +34,22 @@ The RTL is frozen at commit `2a81f4e`.
 
 ## Status
 
-The partition `tower_pair` is signed off. The top now has an 11-bit
-crossbar used in both cycles of a crossing (design review R16 to R19), one
-table request register per bank row, a scan chain in rows and a 120 um west
-margin (R20), which brought the global route overflow from about 90,000 to
-6,394 gcell edges (run records `place-05`, `place-06` and `route-03` in
-`runs/gila_tpg/`). What is left lies over banks 1 and 3 and at the port 0
-corners, and detailed routing does not converge on it, so the top is not
-signed off. Its first whole sign-off run, on a GDS of an unconverged detailed route, is recorded in `runs/gila_tpg/signoff-01.rst`.
+The partition `tower_pair` is signed off. The top has an 11-bit crossbar
+used in both cycles of a crossing (design review R16 to R19), one table
+request register per bank row and a 120 um west margin (R20). Its global
+route after the clock tree overflowed by 6,394 gcell edges in run
+`route-03`, most of it over the banks, from nets with pins on both sides of
+a bank (R21, run record `route-04`). Table access and crossbar cells are
+now kept to their regions, soft blockages cover the east strip beside the
+banks, the top's scan chain runs in zones bounded by the bank columns, each
+read clock gate is split at its bank's middle, and `met1` to `met4` are
+derated by 0.1: the overflow is 240 (run records `route-05` to `route-07`
+in `runs/gila_tpg/`). Detailed routing of that global route has not
+finished, so the top is not signed off. Its only whole sign-off run, on a
+GDS of the older unconverged route, is recorded in
+`runs/gila_tpg/signoff-01.rst`. The flow's last stage before the final
+one, `gila_tpg-eco`, repairs timing on the routed database one corner a
+session (`flow/gila_tpg/eco.sh`); it has not been run yet.
 
 The project's own checks are written and were each seen to fail on a bad
 input: the scan shift simulation (`scripts/scan_shift.sh`), the four-state
@@ -74,7 +82,8 @@ the steps passed and failed.
 
 `make tower_pair-final` builds the partition to GDS, `make tower_pair-abstract`
 writes its views from the routed layout, one corner a session, and
-`make gila_tpg-final` builds the top. Each stage runs again only when the
+`make gila_tpg-final` builds the top, with timing repair on its routed
+database (`gila_tpg-eco`) before the final stage. Each stage runs again only when the
 content of its inputs changes. `make signoff` rebuilds both levels from an
 empty build folder and runs `signoff` and the project's checks, and
 `make handoff` writes the hand-off views (GDS, LEF, Liberty at three
