@@ -273,5 +273,8 @@ specification now carries and the test or run that covers it.
        global placement, soft blockages cover the east strip beside the
        banks, the top's scan chain runs in zones bounded by the bank
        columns, and each read clock gate is cloned for each bank edge.
-     - the top's global route after the clock tree (run record
-       ``route-04`` and the run after it)
+     - the top's global route after the clock tree (run records
+       ``route-04`` to ``route-07``: 6,394 to 240 overflowed gcell edges,
+       with the derating of ``met1`` to ``met4`` lowered to 0.1), the clock
+       pins over 150 ps with placement parasitics (581 to 42) and the scan
+       shift simulation on the clock-tree database (4,015 flops, pass)

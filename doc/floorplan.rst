@@ -158,8 +158,11 @@ The band is 300 um wide. A horizontal cut below the crossbar carries the 176
 source wires of bank rows 0 and 1, the 160 map bits, the table write bus and
 the 128 table read wires of rows 2 and 3, about 510 nets. The band offers 652
 ``met2`` and 326 ``met4`` vertical tracks. The ``met4`` straps (1.6 um every
-13.57 um) take about a fifth of ``met4``, and with the global router's 20%
-derating about 730 vertical tracks are left.
+13.57 um) take about a fifth of ``met4``, and with the global router's 10%
+derating about 820 vertical tracks are left. The stock 20% left the band and
+the channels just short of capacity, and their overflow spilled over the
+banks (run record ``route-07``: 3,178 overflowed gcell edges with 20%, 240
+with 10%).
 
 The exit channel carries the 352 crossbar outputs and the read data of banks
 2 to 5 between rows 1 and 2. The strips are 200 um tall so that each carries
@@ -172,7 +175,18 @@ The banks block every vertical layer, so no net can cross a bank column
 from one row to the next. The table write bus therefore has one request
 register for each bank row, which the placer puts in the band beside its
 row, and the bus reaches each row up the band and then its two banks along
-the row. The top's scan chain runs in rows for the same reason.
+the row. For the same reason (design review R21):
+
+- the top's scan chain runs in rows inside four zones whose edges are the
+  bank columns' sides: up the band, down the west column, up the east
+  column, down the spine and strips;
+- after global placement, table access cells are moved into the band and
+  crossbar cells into the band, the exit channel and the spine;
+- soft placement blockages cover the 60 um strip between the east column
+  and the spine beside each bank, so that no band or spine logic is placed
+  there;
+- each read clock gate is cloned before the tree is built, one copy for the
+  read registers north of the bank's middle and one for those south of it.
 
 The crossbar was first built 22 bits wide and loaded once per crossing. Its
 16,791 cells, 704 source bits, 704 outputs and 160 map bits did not fit the

@@ -29,3 +29,4 @@ gila_tpg-route-04,gila_tpg,global route of place-06 with 60 rip-up iterations (s
 gila_tpg-route-05,gila_tpg,clock tree and global route (confined modules; scan zones; gate clones),-0.10,,-2.64,3819,,,531a75d
 gila_tpg-route-06,gila_tpg,clock tree and global route (detour buffers; not kept),0.01,,-2.99,5391,,,531a75d
 gila_tpg-route-07,gila_tpg,global route of the clock tree (met1-met4 adjustment 0.2 against 0.1),0.01,,-2.99,240,,,531a75d
+gila_tpg-route-08,gila_tpg,detailed route of route-07 (8241 violations after iteration 7; still running when recorded),,,,240,8241,,5b14d92

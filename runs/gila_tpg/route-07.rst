@@ -42,8 +42,19 @@ With 0.1:
    Total          2332651        676994           29.02%             7 / 10 / 240
    [INFO GRT-0018] Total wirelength: 5445935 um
 
+A third global route of the same database with 0.5 on ``met1`` and 0.1 on
+``met2`` to ``met4`` (4 threads), to keep ``met1`` freer for detailed
+routing, overflowed by 13,899 gcell edges (``met1`` 3,806, ``met3`` 3,454):
+the channels need the horizontal tracks of ``met1``.
+
 The band and the channels were just short of capacity at 0.2, and what did
 not fit went over the banks (run record ``route-06``). The flow now derates
 ``met1`` to ``met4`` by 0.1. The register clock pins over 150 ps at the
 typical corner, with placement parasitics, are 42 (worst 373 ps, on
 ``u_crossbar/slot_half[44]``), against 217 in run ``route-05``.
+
+.. figure:: route-07-congestion.png
+
+   Overflowed gcells of the global route with 0.1 (from the router's
+   ``congestion-10.rpt``): at the exit channel's south edge beside the band
+   and at the mouths of the channels beside bank 3.
