@@ -43,7 +43,7 @@ $(1)-abstract: $(1)-$$($(1)_abstract_stage)
 	flow/common/abstract.sh $(1) $$($(1)_abstract_source) typical
 
 $(1)-clean:
-	rm -rf build/$(1)/results build/$(1)/logs build/$(1)/reports build/$(1)/objects build/$(1)/stamps build/$(1)/abstract
+	rm -rf build/$(1)/results build/$(1)/logs build/$(1)/reports build/$(1)/objects build/$(1)/stamps build/$(1)/abstract build/$(1)/early_abstract
 endef
 
 tower_pair_synth_inputs := \
@@ -69,6 +69,17 @@ tower_pair_abstract_stage := final
 tower_pair_abstract_source := 6_final
 
 $(eval $(call level_rules,tower_pair))
+
+# Views of the partition from its clock-tree database, so that CI can
+# synthesize the top without routing the partition. The top reads them only
+# with TOWER_PAIR_ABSTRACT=early_abstract, and reads the routed views otherwise.
+.PHONY: tower_pair-early_abstract
+tower_pair-early_abstract: tower_pair-cts
+	flow/common/abstract.sh tower_pair 4_cts slow build/tower_pair/early_abstract
+	flow/common/abstract.sh tower_pair 4_cts fast build/tower_pair/early_abstract
+	flow/common/abstract.sh tower_pair 4_cts typical build/tower_pair/early_abstract
+
+export TOWER_PAIR_ABSTRACT ?= abstract
 
 # the partition through global placement, with the flow's checks fatal
 ci-flow: tower_pair-global_place

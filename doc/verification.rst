@@ -84,15 +84,65 @@ of crossings from link words, tables, map, partition configuration and
 ``model/test_model.py`` checks the model against values worked out by hand
 from the specification and checks that the committed cases are current.
 
+Continuous integration
+----------------------
+
+``make ci`` runs the checks of every landing and ends with one count line.
+The top's synthesis needs timing views and a LEF of the partition. In CI it
+reads early views, written from the partition's clock-tree database one
+corner a session (``make tower_pair-early_abstract``, into
+``build/tower_pair/early_abstract``), and the partition is not routed. The
+top's early sign-off check reads the same views. The full flow and ``make
+signoff`` read the views of the routed partition. The synthesis stage's
+stamp covers the views it read, and the top is synthesized again when they
+change.
+
+The times below come from two runs of ``.ci/run`` in a clean clone with an
+empty home folder and three threads. Both gave "ci: 9 passed, 0 failed".
+The first is commit ``024b3a0``, which routes the partition for the views,
+and the second is the same commit with the early views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Routed views (s)
+     - Early views (s)
+   * - ``model-tests`` and ``lock``
+     - 1
+     - 1
+   * - ``tower_pair-function``
+     - 205
+     - 230
+   * - ``gila_tpg-function``
+     - 963
+     - 1,017
+   * - ``tower_pair-global-place``
+     - 116
+     - 153
+   * - ``tower_pair-early`` and ``tower_pair-floorplan``
+     - 21
+     - 27
+   * - ``gila_tpg-synth``
+     - 1,426
+     - 210
+   * - ``gila_tpg-early``
+     - 23
+     - 24
+   * - Total
+     - 2,755
+     - 1,662
+
+With routed views, ``gila_tpg-synth`` spends 1,185 s in the partition's
+detailed route. The benches with coverage and mutants take most of the
+remaining time.
+
 Sign-off results
 ----------------
 
 The figures below come from ``signoff run signoff/NAME.toml --only
 lock,design,bench,coverage,mutants`` as ``make ci`` runs it, in a clean
-clone of commit ``742ef5f`` (18 minutes for the whole of ``make ci`` with 8
-threads). A clean clone of commit ``683eb71``, which also routes the
-partition for the views that the top's synthesis reads, gave
-"ci: 9 passed, 0 failed" with an empty home folder in 27 minutes.
+clone of commit ``742ef5f``.
 
 .. list-table::
    :header-rows: 1

@@ -19,8 +19,8 @@ step tower_pair-early signoff run signoff/tower_pair.toml \
 step tower_pair-floorplan env CHECK_LEVEL=tower_pair CHECK_CONFIG=flow/tower_pair/config.mk \
     CHECK_DB=build/tower_pair/results/3_3_place_gp.odb \
     openroad -no_init -exit scripts/check_floorplan.tcl
-step gila_tpg-synth make gila_tpg-synth NUM_CORES="$cores"
-step gila_tpg-early signoff run signoff/gila_tpg.toml \
+step gila_tpg-synth make gila_tpg-synth TOWER_PAIR_ABSTRACT=early_abstract NUM_CORES="$cores"
+step gila_tpg-early signoff run signoff/gila_tpg.toml -D pair_views=build/tower_pair/early_abstract \
     --early build/gila_tpg/results/1_2_yosys.v -j "$cores" --out build/signoff/ci_gila_tpg_early
 
 summary

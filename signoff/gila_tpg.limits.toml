@@ -70,3 +70,7 @@ max = 2.0
 [[goal]]
 figure = "bench_bank_latency_cycles"
 max = 7.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 7447500.0

@@ -2,6 +2,9 @@ include = "signoff/gila_tpg.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+pair_views = "build/tower_pair/abstract"
+
 [files]
 synth = "build/gila_tpg/results/1_2_yosys.v"
 odb = "build/gila_tpg/results/6_final.odb"
@@ -25,9 +28,9 @@ reason = "the macro's Liberty limits these pins to a 0.04 ns transition, which n
 
 [[macro]]
 name = "tower_pair"
-lef = "build/tower_pair/abstract/tower_pair.lef"
+lef = "$pair_views/tower_pair.lef"
 gds = "build/tower_pair/results/6_final.gds"
-lib = { slow = "build/tower_pair/abstract/tower_pair_slow.lib", typical = "build/tower_pair/abstract/tower_pair_typical.lib", fast = "build/tower_pair/abstract/tower_pair_fast.lib" }
+lib = { slow = "$pair_views/tower_pair_slow.lib", typical = "$pair_views/tower_pair_typical.lib", fast = "$pair_views/tower_pair_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

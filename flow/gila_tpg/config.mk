@@ -8,8 +8,9 @@ COMMON_HOME := $(PROJECT_HOME)/flow/common
 SC_LIB_HOME := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 KIT_HOME := $(PROJECT_HOME)/build/kit
 
-# hardened partition, from its abstract
-TOWER_PAIR_VIEWS ?= $(PROJECT_HOME)/build/tower_pair/abstract
+# hardened partition, from its routed abstract or in CI its early one
+TOWER_PAIR_ABSTRACT ?= abstract
+TOWER_PAIR_VIEWS ?= $(PROJECT_HOME)/build/tower_pair/$(TOWER_PAIR_ABSTRACT)
 TOWER_PAIR_LEF ?= $(TOWER_PAIR_VIEWS)/tower_pair.lef
 TOWER_PAIR_SLOW_LIB ?= $(TOWER_PAIR_VIEWS)/tower_pair_slow.lib
 TOWER_PAIR_FAST_LIB ?= $(TOWER_PAIR_VIEWS)/tower_pair_fast.lib

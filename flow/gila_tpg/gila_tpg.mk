@@ -1,4 +1,4 @@
-gila_tpg_synth_prerequisites := kit tower_pair-abstract
+gila_tpg_synth_prerequisites := kit tower_pair-$(TOWER_PAIR_ABSTRACT)
 gila_tpg_synth_inputs := \
   flow/gila_tpg/config.mk \
   constraints/gila_tpg/flow.sdc \
@@ -6,9 +6,9 @@ gila_tpg_synth_inputs := \
   constraints/gila_tpg/interface.sdc \
   build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
   build/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
-  build/tower_pair/abstract/tower_pair.lef \
-  build/tower_pair/abstract/tower_pair_slow.lib \
-  build/tower_pair/abstract/tower_pair_fast.lib
+  build/tower_pair/$(TOWER_PAIR_ABSTRACT)/tower_pair.lef \
+  build/tower_pair/$(TOWER_PAIR_ABSTRACT)/tower_pair_slow.lib \
+  build/tower_pair/$(TOWER_PAIR_ABSTRACT)/tower_pair_fast.lib
 gila_tpg_floorplan_inputs := \
   flow/gila_tpg/regions.tcl \
   flow/gila_tpg/pins.tcl \
