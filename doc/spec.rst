@@ -155,6 +155,14 @@ The banks are eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros (683.1 x
 by ``clk``. Read data settles after the falling edge and is valid until just
 after the next rising edge.
 
+Sign-off times the banks on the kit's typical view with a 10% derate, early
+and late. The project's slow view, characterized from the macro's netlist
+(``scripts/sram_slow_view.tcl``), misses the read path by 0.374 ns on bank 6
+port 1 (clock-tree database of run ``gila_tpg-cts-01``), while the derated
+typical view passes it. Every figure of the read path is therefore an
+estimate, and the miss is a known weakness, listed as the open item
+``sram-read-window``.
+
 Bank *b* holds the tables of channels 4 *b* to 4 *b* + 3, so link *L* feeds
 banks 2 *L* and 2 *L* + 1. Channel *g* uses lane *g* mod 4 of bank *g* / 4.
 The word address is {lane[1:0], code[7:1]} and code[0] selects the 16-bit
