@@ -21,12 +21,30 @@ set block [ord::get_db_block]
 # Every other net keeps its extracted parasitics, read back as SPEF.
 estimate_parasitics -placement
 
+# extract_parasitics rewrites every signal wire as one ordered path, and the
+# detailed router reads a turn into a point with its own extension as one
+# diagonal segment (DRT-1010, run record eco-02). Each wire is copied before
+# the extraction and put back after it, so the router reads its own wires.
 proc report_state { when } {
+  set saved {}
+  foreach net [$::block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    set copy [odb::dbWire_create $::block]
+    $copy append $wire
+    lappend saved $net $copy
+  }
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(RESULTS_DIR)/5_eco_${::corner}_$when.spef
   write_spef $spef
   read_spef $spef
   file delete $spef
+  foreach {net copy} $saved {
+    odb::dbWire_destroy [$net getWire]
+    $copy attach $net
+  }
   puts "eco $::corner $when:"
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
@@ -106,22 +124,6 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
-# Nets on which an earlier session's detailed router stopped (eco.sh)
-set listed 0
-set file [open $::env(ECO_REROUTE)]
-foreach name [split [read $file] "\n"] {
-  if {$name eq ""} {
-    continue
-  }
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    utl::error FLW 870 "eco: net $name of $::env(ECO_REROUTE) not found"
-  }
-  dict set touched [$net getName] $net
-  incr listed
-}
-close $file
-puts "eco $corner: $listed nets listed by an earlier session"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -143,9 +145,13 @@ global_route -allow_congestion -congestion_iterations 10 \
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc_$corner.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-repair_antennas -iterations 5 -ratio_margin 30
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc_${corner}_antennas.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+# Antennas are counted, not repaired. repair_antennas takes every violating
+# net of the top, most of them left by the route stage: on run route-10 it
+# placed 8,449 diodes, moved 35,254 cells, and the router then refused the
+# guides (DRT-0352, run record eco-02).
+check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas_$corner.rpt
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
