@@ -21,6 +21,7 @@
     "rtl/bank_read.sv",
     "rtl/table_access.sv",
     "rtl/table_request.sv",
+    "rtl/table_return.sv",
     "rtl/crossbar_slice.sv",
     "rtl/crossbar.sv",
     "rtl/slot_register.sv",

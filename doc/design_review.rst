@@ -3,8 +3,9 @@ Gila-TPG design review
 
 The plan was reviewed twice against the requirements by working concrete
 cases through it (R1 to R10 in the first review, R11 to R14 in the second, R15 found while
-the RTL was written, R16 and R20 found by the first global routes of the top and R17 to R19 in
-the review of the fix of R16),
+the RTL was written, R16 and R20 found by the first global routes of the top, R17 to R19 in
+the review of the fix of R16, and R21 to R24 found by the top's routes and
+sign-off runs),
 and every fault found is listed below with the fix that the Gila-TPG
 specification now carries and the test or run that covers it.
 
@@ -30,8 +31,10 @@ specification now carries and the test or run that covers it.
      - top-level global routes (runs ``gila_tpg-place-03`` and
        ``gila_tpg-place-04``: the band's middle overflows whenever the
        crossbar is placed in the band, and the exit channel east of it when
-       it is not, so the fix is not shown to hold and the item is open) and
-       the floorplan check ``scripts/check_floorplan`` (passes)
+       it is not, so the fix is not shown to hold and the item is open;
+       detailed routing of the top is not clean in runs ``gila_tpg-route-09``
+       and ``gila_tpg-route-10``, and R22 and R24 follow from it) and the
+       floorplan check ``scripts/check_floorplan`` (passes)
    * - R2
      - The 120 um north strip (about 370 usable tracks) was the only way in
        for about 600 nets: 352 slot bits, 66 primitive wires, up to 144
@@ -278,3 +281,48 @@ specification now carries and the test or run that covers it.
        with the derating of ``met1`` to ``met4`` lowered to 0.1), the clock
        pins over 150 ps with placement parasitics (581 to 42) and the scan
        shift simulation on the clock-tree database (4,015 flops, pass)
+   * - R22
+     - All eight banks' table read words (256 wires) ran to the table access
+       logic in the band, up to 128 of them across each cut between bank
+       rows. With the map and the source wires, the cut below the crossbar
+       carried about 510 nets, and detailed routing left ``met1`` and
+       ``met2`` shorts in the band between y 800 and 1000 um.
+     - medium
+     - The table read word comes back down the band one bank row at a time.
+       Each row's request register also holds whether the request's bank is
+       in its row and which of its two banks it is, and the row passes its
+       bank's word or the word from the row above. Function and latency are
+       unchanged, and 32 wires pass between rows (specification, section
+       Floorplan).
+     - the testbench (all runs pass, bank latency 7 cycles, run
+       ``rtl_return``), a proof of equivalence of the old and new read select
+       on ``tbl_rdata`` over every bank number, and the band cut counts on
+       the clock-tree database (about 33 table read nets against 128 to
+       130); the routed result is run ``gila_tpg-route-12``
+   * - R23
+     - Each read clock gate stood on a leaf of the tree, so its registers
+       came a gate and a subtree after the core's registers: at the slow
+       corner, 182 registers on port paths stood up to 0.924 ns from the
+       mean (``u_read1/read_a[31]``), against sign-off's 500 ps with macros
+       (run ``gila_tpg-signoff-03``).
+     - medium
+     - After the tree, each read clock gate is moved to the nearby tree net
+       that brings its registers closest to the core's mean arrival, and
+       each bank is then clocked through finer delay cells until it is no
+       earlier than its latest read register, which keeps R11's order.
+     - the clock-tree stage (read registers' means within +0.39 and -0.15 ns
+       of the core's, latest within 0.79 ns, with placement parasitics) and
+       the sign-off clocks check of run ``gila_tpg-signoff-04``
+   * - R24
+     - The crossbar's cells stood at about half the area in the exit channel
+       east of the band, where detailed routing left ``met1`` and ``met2``
+       shorts after 13 iterations (run ``gila_tpg-route-09``). Spreading the
+       11 slices over the whole exit channel, each in a region of its own,
+       stretched the 160 map nets over 1,700 um and sent half the outputs
+       back across the band.
+     - medium
+     - No change: the spread placement added 18% of wire and overflowed by
+       7,532 gcell edges against 240 (run record ``route-11``), so the
+       crossbar stays compact. The item stays open until a route of the top
+       is clean.
+     - the top's global routes of run record ``route-11``

@@ -155,21 +155,48 @@ Band, exit channel and strips
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The band is 300 um wide. A horizontal cut below the crossbar carries the 176
-source wires of bank rows 0 and 1, the 160 map bits, the table write bus and
-the 128 table read wires of rows 2 and 3, about 510 nets. The band offers 652
-``met2`` and 326 ``met4`` vertical tracks. The ``met4`` straps (1.6 um every
-13.57 um) take about a fifth of ``met4``, and with the global router's 10%
-derating about 820 vertical tracks are left. The stock 20% left the band and
-the channels just short of capacity, and their overflow spilled over the
-banks (run record ``route-07``: 3,178 overflowed gcell edges with 20%, 240
-with 10%).
+source wires of bank rows 0 and 1, the 160 map bits, the table write bus
+(about 47 wires) and the table read return of 32 wires, about 420 nets.
+The table read word comes back down the band one bank row at a time: each
+row's return select passes its own bank's word or the word from the row
+above, so 32 wires pass between rows in place of up to 128. The band
+offers 652 ``met2`` and 326 ``met4`` vertical tracks. The ``met4`` straps
+(1.6 um every 27.14 um) take about 22 of them, and with the global router's
+10% derating about 860 vertical tracks are left.
 
 The exit channel carries the 352 crossbar outputs and the read data of banks
-2 to 5 between rows 1 and 2. The strips are 200 um tall so that each carries
+2 to 5 between rows 1 and 2. Across its 301 um it offers 885 ``met1``, 443
+``met3`` and 88 ``met5`` horizontal tracks, about 1,270 after the straps and
+the derating. The strips are 200 um tall so that each carries
 its 176 slot wires, 66 primitive wires, the shared configuration bus and the
 test signals. ``met5`` is the only horizontal layer over the banks and the
 partitions. With two of its tracks to a gcell, the stock 20% derating
-would leave one, so the global router does not derate ``met5``.
+would leave one, so the global router does not derate ``met5``. On ``met1``
+to ``met4`` the stock 20% left the 60 um channels between the bank rows,
+which carry the links' and read logic's wires from the west margin to the
+band, short of capacity, and their overflow spilled over the banks (run
+record ``route-07``: 3,178 overflowed gcell edges with 20%, 240 with 10%).
+
+Crossbar region
+~~~~~~~~~~~~~~~
+
+The crossbar's 11 slices hold 13,036 cells (125,200 um2) and its output
+registers with their zeroing gates another 1,198 (25,000 um2), about
+150,000 um2 in all. They stand in the band beside the exit channel, in the
+exit channel east of the band and in the spine at its end, about 1,230 x
+285 um inside the keep-outs, or 351,000 um2. At a planned local density of
+45% the crossbar needs 333,000 um2, and the read registers of banks 3 and 5
+(about 8,000 um2) share the channel's edges.
+
+Each map bit drives the first select stage of its slot in all 11 slices,
+so the 160 map nets span the whole crossbar. Giving each slice a region
+of its own across the whole exit channel, west of the band included, put
+the slices at 36 to 40% of their regions, but it stretched every map net
+over 1,700 um and sent the western slices' 160 outputs back across the
+band: wirelength grew by 18%, and with the same 10% derating the first
+global route overflowed by 7,532 gcell edges against 240 (run record
+``route-11``). The crossbar therefore stays compact, where the global placer
+puts it.
 
 The banks block every vertical layer, so no net can cross a bank column
 from one row to the next. The table write bus therefore has one request
@@ -180,13 +207,16 @@ the row. For the same reason (design review R21):
 - the top's scan chain runs in rows inside four zones whose edges are the
   bank columns' sides: up the band, down the west column, up the east
   column, down the spine and strips;
-- after global placement, table access cells are moved into the band and
-  crossbar cells into the band, the exit channel and the spine;
+- after global placement, table access cells and the table request and
+  return cells of every bank row are moved into the band, and crossbar
+  cells into the band, the exit channel and the spine;
 - soft placement blockages cover the 60 um strip between the east column
   and the spine beside each bank, so that no band or spine logic is placed
   there;
 - each read clock gate is cloned before the tree is built, one copy for the
-  read registers north of the bank's middle and one for those south of it.
+  read registers north of the bank's middle and one for those south of it,
+  and after the tree each copy is moved to the nearby tree net that brings
+  its registers closest to the core's mean clock arrival.
 
 The crossbar was first built 22 bits wide and loaded once per crossing. Its
 16,791 cells, 704 source bits, 704 outputs and 160 map bits did not fit the

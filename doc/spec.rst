@@ -447,7 +447,11 @@ Link *L* enters on the west edge at row *L*. Its input register and CRC check
 sit in the west margin beside its two banks. The band holds the AXI
 block at its south end under the AXI pins and the crossbar in its middle,
 beside the exit channel. The 352 source wires (32 sources of 11 bits) run
-from the read logic beside the banks to the crossbar. All 352 crossbar
+from the read logic beside the banks to the crossbar. The table read word
+comes back down the band one bank row at a time. Each row's request
+register also holds whether the request's bank is in its row and which of
+the row's two banks it is, and the row passes that bank's word or the word
+from the row above, so 32 table read wires pass between rows. All 352 crossbar
 outputs leave through the exit channel to the spine, which turns 176 bits
 north and 176 south into the strips. The output register sits at the spine's north end, at
 the corner of the notch.
@@ -524,8 +528,8 @@ that corner, so a stage holds about eight such levels and its wire.
    * - top cells
      - 18,000, mostly crossbar and pipeline registers
    * - band cut below the crossbar
-     - about 510 nets (176 source wires of rows 0 and 1, 160 map bits, the
-       table write bus and the 128 table read wires of rows 2 and 3) against
+     - about 420 nets (176 source wires of rows 0 and 1, 160 map bits, the
+       table write bus and the 32 wires of the table read return) against
        about 650 vertical tracks
    * - exit channel
      - about 500 nets (352 slot wires and the source and table read wires

@@ -92,6 +92,9 @@ module gila_tpg (
     logic [15:0]   table_wstrb;
     logic          table_from_b;
     logic [255:0]  table_word;
+    logic [3:0]    return_select;
+    logic [3:0]    return_odd;
+    logic [127:0]  return_word;
 
     logic [7:0]    bank_csb0;
     logic [7:0]    bank_web0;
@@ -281,29 +284,48 @@ module gila_tpg (
         .tbl_req     (tbl_req),
         .tbl_bank    (tbl_bank),
         .tbl_done    (tbl_done),
-        .tbl_rdata   (tbl_rdata),
         .table_select(table_select),
-        .table_from_b(table_from_b),
-        .table_word  (table_word)
+        .table_from_b(table_from_b)
     );
 
     // The request register stands once for each bank row, so that the write
     // bus runs up the band to each row and then out to its two banks, rather
     // than from bank to bank across the macros.
     for (genvar row = 0; row < 4; row++) begin : g_table_row
-        table_request u_request (
-            .clk        (clk),
-            .tbl_req    (tbl_req),
-            .tbl_write  (tbl_write),
-            .tbl_addr   (tbl_addr),
-            .tbl_wdata  (tbl_wdata),
-            .tbl_wstrb  (tbl_wstrb),
-            .table_write(table_write[row]),
-            .table_addr (table_addr[9*row +: 9]),
-            .table_wdata(table_wdata[32*row +: 32]),
-            .table_wstrb(table_wstrb[4*row +: 4])
+        table_request #(.ROW(2'(row))) u_request (
+            .clk          (clk),
+            .tbl_req      (tbl_req),
+            .tbl_write    (tbl_write),
+            .tbl_bank     (tbl_bank),
+            .tbl_addr     (tbl_addr),
+            .tbl_wdata    (tbl_wdata),
+            .tbl_wstrb    (tbl_wstrb),
+            .table_write  (table_write[row]),
+            .table_addr   (table_addr[9*row +: 9]),
+            .table_wdata  (table_wdata[32*row +: 32]),
+            .table_wstrb  (table_wstrb[4*row +: 4]),
+            .return_select(return_select[row]),
+            .return_odd   (return_odd[row])
         );
     end
+
+    // The table read word comes back down the band one bank row at a time,
+    // so that 32 wires pass each row rather than all eight banks' words.
+    // The top row always returns its own word.
+    assign return_word[127:96] = return_odd[3] ? table_word[255:224] : table_word[223:192];
+
+    for (genvar row = 0; row < 3; row++) begin : g_table_return
+        table_return u_return (
+            .return_select(return_select[row]),
+            .return_odd   (return_odd[row]),
+            .word_even    (table_word[64*row +: 32]),
+            .word_odd     (table_word[64*row + 32 +: 32]),
+            .word_above   (return_word[32*(row + 1) +: 32]),
+            .word         (return_word[32*row +: 32])
+        );
+    end
+
+    assign tbl_rdata = return_word[31:0];
 
     // banks and read registers
     table_bank u_bank0 (

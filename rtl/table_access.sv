@@ -5,21 +5,11 @@ module table_access (
     input  logic         tbl_req,
     input  logic [2:0]   tbl_bank,
     output logic         tbl_done,
-    output logic [31:0]  tbl_rdata,
     output logic [7:0]   table_select,
-    output logic         table_from_b,
-    input  logic [255:0] table_word
+    output logic         table_from_b
 );
 
-    logic [2:0] bank;
     logic [1:0] pending;
-
-    // bank of the request
-    always_ff @(posedge clk) begin
-        if (tbl_req) begin
-            bank <= tbl_bank;
-        end
-    end
 
     // port 0 in the cycle after the request, done three cycles after it
     always_ff @(posedge clk) begin
@@ -43,7 +33,5 @@ module table_access (
             table_from_b <= bx_q;
         end
     end
-
-    assign tbl_rdata = table_word[32*bank +: 32];
 
 endmodule
