@@ -26,6 +26,7 @@ case $stage in
     place)        output=3_place.odb ;;
     cts)          output=4_cts.odb ;;
     hold)         output=4_cts.odb ;;
+    grt)          output=5_1_grt.odb ;;
     route)        output=5_route.odb ;;
     eco)          output=5_route.odb ;;
     final)        output=6_final.gds ;;
@@ -64,9 +65,16 @@ case $stage in
     cts)
         orfs "$level" do-cts ;;
     hold)
-        "flow/$level/hold.sh" ;;
+        "flow/$level/repair.sh" hold ;;
+    grt)
+        orfs "$level" do-5_1_grt
+        "flow/$level/repair.sh" route ;;
     route)
-        orfs "$level" do-route ;;
+        if [ "$previous" = grt ]; then
+            orfs "$level" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+        else
+            orfs "$level" do-route
+        fi ;;
     eco)
         "flow/$level/eco.sh" ;;
     final)

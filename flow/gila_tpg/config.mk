@@ -34,6 +34,7 @@ export VERILOG_FILES = $(addprefix $(PROJECT_HOME)/rtl/, \
   link_aligner.sv \
   table_access.sv \
   table_request.sv \
+  table_return.sv \
   table_bank.sv \
   bank_read.sv \
   crossbar_slice.sv \
@@ -102,16 +103,17 @@ export HOLD_SLACK_MARGIN = 0.05
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_HOME)/global_route.tcl
-# Global routing may finish with congestion left, so that a congested pass
-# still reaches detailed routing and shows every remaining problem of the
-# top. Detailed routing stops after 20 iterations.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
-export DETAILED_ROUTE_END_ITERATION = 20
-# The repair after global routing is left out, because with both corners
-# loaded the AXI clock's latency mixes them and the scan links into the AXI
-# registers read about 5 ns short of hold (run record cts-01). Hold is
-# mended by the ECO on the routed database, one corner at a time.
+# Global routing may finish with the overflow that the bank channels leave
+# (240 gcell edges in run record route-07), so that detailed routing shows
+# what remains.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Setup, slew and hold are repaired on the global route by repair.sh, one
+# corner and mode a session, in place of the flow's repair with both corners
+# loaded, where the AXI clock's latency mixes them and the scan links into
+# the AXI registers read about 5 ns short of hold (run record cts-01).
 export SKIP_INCREMENTAL_REPAIR = 1
+export SLEW_MARGIN = 50
+export CAP_MARGIN = 20
 
 # final
 export PRE_FINAL_REPORT_TCL = $(LEVEL_HOME)/final_report.tcl

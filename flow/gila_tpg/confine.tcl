@@ -66,3 +66,4 @@ set spine_box [list $spine_west 0.0 $spine_east $die_height]
 
 confine u_table_access/ [list $band_box]
 confine u_crossbar/ [list $band_box $exit_box $spine_box]
+confine g_table_ [list $band_box]

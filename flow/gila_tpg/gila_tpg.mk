@@ -29,19 +29,26 @@ gila_tpg_global_place_inputs := \
   flow/common/checks.tcl
 gila_tpg_place_inputs := flow/common/padding.tcl
 gila_tpg_cts_inputs := flow/common/padding.tcl flow/gila_tpg/regions.tcl flow/gila_tpg/pre_cts.tcl flow/gila_tpg/post_cts.tcl
-gila_tpg_route_after := hold
-gila_tpg_route_inputs := flow/common/padding.tcl flow/gila_tpg/global_route.tcl
+gila_tpg_route_after := grt
+gila_tpg_route_inputs :=
 gila_tpg_final_inputs :=
 gila_tpg_final_after := route
 
-# hold repair after the clock tree, one corner and mode a session
-.PHONY: gila_tpg-hold
+# timing repair after the clock tree and on the global route, one corner
+# and mode a session
+gila_tpg_repair_inputs := flow/gila_tpg/repair.sh flow/gila_tpg/repair.tcl flow/common/padding.tcl constraints/gila_tpg/func.sdc constraints/gila_tpg/shift.sdc constraints/gila_tpg/clocks.sdc constraints/gila_tpg/interface.sdc
+
+.PHONY: gila_tpg-hold gila_tpg-grt
 gila_tpg-hold: gila_tpg-cts
-	$(STAGE) gila_tpg hold cts flow/gila_tpg/hold.sh flow/gila_tpg/hold.tcl flow/common/padding.tcl constraints/gila_tpg/func.sdc constraints/gila_tpg/shift.sdc
+	$(STAGE) gila_tpg hold cts $(gila_tpg_repair_inputs)
+
+gila_tpg-grt: gila_tpg-hold
+	$(STAGE) gila_tpg grt hold flow/gila_tpg/global_route.tcl flow/gila_tpg/regions.tcl $(gila_tpg_repair_inputs)
 
 # Timing repair on the routed database, one corner a session. It is not in
-# the chain to the final stage: the detailed router stops on wires that it
-# wrote itself when it reads them back (DRT-1010, run record eco-01).
+# the chain to the final stage yet: the detailed router's refusal of its own
+# wires came from the extraction (run record eco-02), and the stage has been
+# run on a small change only.
 .PHONY: gila_tpg-eco
 gila_tpg-eco: gila_tpg-route
 	$(STAGE) gila_tpg eco route flow/gila_tpg/eco.sh flow/gila_tpg/eco.tcl constraints/gila_tpg/func.sdc constraints/gila_tpg/clocks.sdc constraints/gila_tpg/interface.sdc

@@ -18,7 +18,114 @@ estimate_parasitics -placement
 # scan paths into SCD pins are timed with scan_en held as well.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s25_1]
+# read registers to the core's mean arrival
+# Each read clock gate stands on a leaf of the tree, so its registers come
+# a gate and a subtree after the core's registers: 0.92 ns at the slow
+# corner on the routed top, against sign-off's 500 ps at port registers
+# with macros (run record signoff-03). Each gate is moved up the tree to the
+# nearby net that arrives earlier by its registers' excess. The banks are hung
+# on the gates' new nets below, so each stays behind its read registers.
+proc mean_arrival { pins } {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / max(1, [llength $pins])}]
+}
+
+proc output_arrival { net } {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  if {[llength $pin] == 0} {
+    return ""
+  }
+  return [get_property $pin arrival_max_rise]
+}
+
+# register clock pins below a net, through the tree's buffers
+proc clock_sinks { net } {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} {
+          lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        } elseif {[string match *clkbuf* [[$inst getMaster] getName]]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $pins
+}
+
+set core_mean [mean_clock_arrival clk slow]
+set tree_nets {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] eq "CLOCK" && [string match clknet_* $name] &&
+      ![string match *u_read* $name] && ![string match *aclk* $name]} {
+    lappend tree_nets $net
+  }
+}
+set reach [ord::microns_to_dbu 400]
+foreach gate [$block getInsts] {
+  if {![regexp {^u_read\d+/u_read_[ab]_gate/u_cell} [$gate getName]]} {
+    continue
+  }
+  set clock_pin [$gate findITerm CLK]
+  set registers [clock_sinks [[$gate findITerm GCLK] getNet]]
+  set excess [expr {[mean_arrival $registers] - $core_mean}]
+  set current [output_arrival [$clock_pin getNet]]
+  set target [expr {$current - $excess}]
+  lassign [$gate getLocation] gate_x gate_y
+  set best [list [expr {abs($excess)}] [$clock_pin getNet] $current]
+  foreach net $tree_nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    if {abs($x - $gate_x) + abs($y - $gate_y) > $reach} {
+      continue
+    }
+    set arrival [output_arrival $net]
+    if {$arrival ne "" && abs($arrival - $target) < [lindex $best 0]} {
+      set best [list [expr {abs($arrival - $target)}] $net $arrival]
+    }
+  }
+  lassign $best miss net arrival
+  if {$net ne [$clock_pin getNet]} {
+    $clock_pin disconnect
+    $clock_pin connect $net
+  }
+  puts [format "read clock gate %s: %d registers %.3f ns from the core, on %s at %.3f ns (target %.3f)" \
+    [$gate getName] [llength $registers] $excess [$net getName] $arrival $target]
+}
+estimate_parasitics -placement
+foreach inst [$block getInsts] {
+  if {[regexp {^u_bank(\d+)/u_sram$} [$inst getName] -> bank]} {
+    set registers [get_pins -of_objects [get_cells -hierarchical "u_read$bank/*"] -filter "name == CLK"]
+    puts [format "bank %d read registers: mean %.3f ns against %.3f ns for the core" \
+      $bank [mean_arrival $registers] [mean_clock_arrival clk slow]]
+  }
+}
+
+set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s15_1]
 set driver_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set clock_net [[$block findBTerm clk] getNet]
 
@@ -58,7 +165,7 @@ foreach inst [$block getInsts] {
     estimate_parasitics -placement
     set bank_arrival [get_property [get_pins "u_bank$bank/u_sram/clk0"] arrival_max_rise]
     set register_arrival [latest_read_register $bank]
-    if {$bank_arrival >= $register_arrival || $stages == 6} {
+    if {$bank_arrival >= $register_arrival || $stages == 8} {
       break
     }
     incr stages
