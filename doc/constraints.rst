@@ -41,9 +41,10 @@ on both. ``func.sdc`` and ``flow.sdc`` read the port constraints from
 
 Every mode has a setup uncertainty of 0.35 ns and a hold uncertainty of
 0.05 ns, derates of 5% early and late on cells and nets, a maximum transition
-of 1.0 ns, a ``sky130_fd_sc_hd__buf_4`` driving every input and 20 fF on every
-output. The timing views omit the driver of ``clk``, because
-``write_timing_model`` would add its delay to every arc of the view.
+of 1.0 ns and a ``sky130_fd_sc_hd__buf_4`` driving every input. In functional
+mode the outputs carry the loads measured on the routed top (section Budgets
+measured on the routed top), and in shift mode 20 fF. The timing views are
+written without drivers (section Timing views).
 
 Port budgets in functional mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -55,45 +56,69 @@ Port budgets in functional mode
      - From
      - To
      - Outside, max (ns)
+     - Outside, min (ns)
      - Inside (ns)
-   * - ``slot_data``, ``slot_valid``, ``slot_error``
+   * - ``slot_data``, ``slot_error``
      - slot register in the strip (E6)
      - partition input register (E7)
      - 5.5
+     - -0.1
+     - 6.6
+   * - ``slot_valid``
+     - slot register in the strip (E6)
+     - partition input register (E7)
+     - 5.5
+     - -0.6
      - 6.6
    * - ``tp_data``, ``tp_valid``
      - partition ``tp_data`` register (E18)
      - output register at the notch corner (E19)
      - 6.5
+     - 0.0
      - 5.6
    * - ``cfg_addr``
      - register block
      - ``cfg_rdata``, through the read select
-     - 3.0
-     - 4.6 (to ``cfg_rdata``)
+     - 3.9
+     - 0.0
+     - 3.3 (to ``cfg_rdata``)
    * - ``cfg_rdata``
      - ``cfg_addr``
      - register block
-     - 4.5
+     - 4.9
+     - 0.0
      -
-   * - ``cfg_we``, ``cfg_wdata``, ``rst_n``, ``scan_en``, ``scan_in``
-     - register block, core reset, test control
-     - configuration and reset logic
+   * - ``cfg_we``
+     - register block
+     - configuration registers
      - 6.0
+     - -0.5
      - 6.1
+   * - ``cfg_wdata``, ``scan_en``, ``scan_in``
+     - register block, test control
+     - configuration registers, scan chain
+     - 6.0
+     - 0.0
+     - 6.1
+   * - ``rst_n``
+     - core reset
+     - every resettable register
+     - 7.0
+     - 0.0
+     - 5.1
    * - ``scan_out``
      - last flop of the chain
      - top
      - 6.0
+     - 0.0
      - 6.1
 
-Every minimum delay is 0 ns. A register of the top launches no earlier than
-its clock-to-output at the fast corner, so this leaves about 0.1 ns of hold
-margin at each port.
-
-The budgets are derived at the slow corner from the following figures. Wire
-delays are estimates for repeated met3 and met4 routes, because the top is not
-routed yet.
+The budgets were first derived at the slow corner from the following
+figures, with wire delays estimated for repeated met3 and met4 routes before
+the top was routed. Every minimum delay was 0 ns then, on the assumption that
+a register of the top launches no earlier than its clock-to-output at the
+fast corner. Where the routed top showed less room, the budgets were
+tightened (section Budgets measured on the routed top).
 
 .. list-table::
    :header-rows: 1
@@ -172,6 +197,276 @@ Inside: 0.23 + 1.0 for ``rst_n`` to fan out to every resettable register +
 0.4 for the reset gate + 0.97 setup + 0.3 skew = 2.9, or 3.05 ns derated.
 The remainder is 5.8 ns, so the outside delay is 3.3 + 2.9 = 6.2, rounded to
 6.0 ns. ``scan_out`` takes the same figure. It carries no functional data.
+
+Budgets measured on the routed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets were checked by flat timing of the routed top of run
+``gila_tpg-route-10``, with the partition netlists expanded and sign-off's
+extraction (max RC at slow, min RC at fast). An input's outside delay is its
+arrival at the partition pin less the mean clock arrival at the registers of
+that instance. An output's outside delay is the period plus that mean
+arrival, less the setup uncertainty and the required time at the pin. For
+hold the same is taken with the earliest arrival, and for an output with the
+hold uncertainty. Each figure is the worst pin over the four instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Max at slow (ns)
+     - Min at slow (ns)
+     - Min at fast (ns)
+     - Budget before (ns)
+     - Budget now (ns)
+   * - ``cfg_addr``
+     - 3.85
+     - 1.49
+     - 0.56
+     - 3.0, 0.0
+     - 3.9, 0.0
+   * - ``cfg_rdata``
+     - 4.83
+     - 0.95
+     - 0.27
+     - 4.5, 0.0
+     - 4.9, 0.0
+   * - ``rst_n``
+     - 6.95
+     - 4.39
+     - 1.45
+     - 6.0, 0.0
+     - 7.0, 0.0
+   * - ``cfg_we``
+     - 1.15
+     - -0.40
+     - -0.13
+     - 6.0, 0.0
+     - 6.0, -0.5
+   * - ``cfg_wdata``
+     - 4.89
+     - 1.28
+     - 0.48
+     - 6.0, 0.0
+     - 6.0, 0.0
+   * - ``slot_data``
+     - 1.64
+     - 0.12
+     - -0.02
+     - 5.5, 0.0
+     - 5.5, -0.1
+   * - ``slot_error``
+     - 1.39
+     - 0.22
+     - 0.02
+     - 5.5, 0.0
+     - 5.5, -0.1
+   * - ``slot_valid``
+     - 1.23
+     - -0.54
+     - -0.18
+     - 5.5, 0.0
+     - 5.5, -0.6
+   * - ``tp_data``
+     - 6.26
+     - 0.82
+     - 0.22
+     - 6.5, 0.0
+     - 6.5, 0.0
+   * - ``tp_valid``
+     - 5.53
+     - 2.12
+     - 0.65
+     - 6.5, 0.0
+     - 6.5, 0.0
+   * - ``scan_in``
+     - 7.26
+     - 0.17
+     - 0.04
+     - 6.0, 0.0
+     - 6.0, 0.0
+   * - ``scan_out``
+     - 8.44
+     - 1.71
+     - 0.63
+     - 6.0, 0.0
+     - 6.0, 0.0
+
+The top clocks the partition's registers late against its own, by about
+1.2 ns at slow and 0.4 ns at fast, which takes the minimum delays of
+``slot_valid`` and ``cfg_we`` below zero. One SDC serves both corners, so each
+minimum is the lower of the two, rounded down to 0.1 ns. Maximum delays are
+rounded up to the next 0.5 ns, except the two legs of the configuration read,
+which share one cycle with the read select and are rounded up to the next
+0.1 ns. ``scan_in`` and ``scan_out`` exceed their
+functional budget for the same reason but carry shift data only, which has
+its own 20 ns budget, so they are left as they are.
+
+The read path leaves the partition 12.125 - 3.9 - 4.9 = 3.3 ns. The two
+outside legs are each the worst of four instances, and no instance has both
+(the largest sum in one instance is 8.0 ns, in ``u_pair3``). With legs of
+4.0 and 5.0 ns the rebuilt partition missed the read path at sign-off by
+0.040 ns (run ``tower_pair-signoff-04``), and by 0.044 ns with setup repaired
+0.1 ns past the SDC (``tower_pair-signoff-05``). The read select ends in an
+``a2111o_4``, the largest of its footprint, which the flow's repair may
+not swap for another footprint.
+
+The top's loads at the pins are the outputs' loads in the SDC, rounded up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Largest load on the routed top (pF)
+     - Load in the SDC (pF)
+   * - ``cfg_rdata``
+     - 0.270
+     - 0.280
+   * - ``tp_data``, ``tp_valid``
+     - 0.047
+     - 0.050
+   * - ``scan_out``
+     - 0.092
+     - 0.100
+
+Timed against these constraints, the routed partition of the same run
+(6_final with sign-off's extraction) does not close, so it must be built
+again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Budgets before
+     - Budgets now
+   * - setup WNS at slow
+     - +0.363 ns
+     - -3.969 ns, 28 endpoints, ``cfg_addr`` to ``cfg_rdata``
+   * - hold WNS at fast
+     - +0.067 ns
+     - -0.378 ns, 361 endpoints, ``slot_valid``, ``cfg_we``, ``slot_data``
+       and ``slot_error``
+   * - maximum transition at slow
+     - met
+     - 4.2 ns on the ``cfg_rdata`` outputs
+
+The ``cfg_rdata`` outputs are driven by ``clkdlybuf4s15_1`` delay cells,
+which take 3.5 ns into 0.28 pF. With the budget tightening alone (20 fF
+loads) the read path misses by 1.12 ns.
+
+Timing views
+~~~~~~~~~~~~
+
+``flow/common/abstract.sh`` writes the partition's Liberty views from
+``6_final.odb`` with ``write_timing_model``, one corner a session, because
+with several corners loaded the fast view gets the slow clock-to-output.
+The session reads ``func.sdc`` and differs from sign-off in four ways, each of
+which made the views read more slack than flat timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - How the view is written
+     - Error it removes
+   * - drivers
+     - no ``set_driving_cell`` on any port
+     - the driver's delay counted into every input arc (about 0.01 ns of
+       hold at fast)
+   * - port slews
+     - the range of slews that the routed top gives the pins, long end for
+       setup and short end for hold
+     - an ideal slew at every port
+   * - parasitics
+     - extraction with the kit's rules for the corner
+     - the flow's single nominal SPEF, which with the ideal clock slew left
+       the partition's clock latency 0.03 ns short at fast and 0.28 ns at
+       slow
+   * - derates
+     - each input setup and hold value measured again with the 5% derates
+       on and written over the model's
+     - ``write_timing_model`` sets derates aside, and the top derates no
+       check arc, so 5% of the partition's own clock latency and data delay
+       was missing (0.05 ns of hold at fast)
+
+The slew ranges cover every pin of the four instances in the flat timing of
+``gila_tpg-route-10``. The read address reaches 1.23 ns at slow, above the
+1.0 ns limit, and the view follows the top as it is routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock (ns)
+     - ``cfg_addr`` (ns)
+     - Other inputs (ns)
+   * - slow
+     - 0.43 to 0.52
+     - 0.38 to 1.23
+     - 0.12 to 0.92
+   * - fast
+     - 0.19 to 0.24
+     - 0.22 to 0.58
+     - 0.05 to 0.42
+   * - typical
+     - 0.19 to 0.52
+     - 0.22 to 1.23
+     - 0.05 to 0.92
+
+The typical view takes the slow and fast ranges together. The table below
+gives the difference between the slack read on the views and the flat slack
+at the same pins, as the range over the four instances (positive where the
+view is optimistic). The kinds of path are inputs to the partition's
+registers, its registers to outputs, and inputs through to outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path, check
+     - Slow, before (ns)
+     - Slow, now (ns)
+     - Fast, before (ns)
+     - Fast, now (ns)
+   * - input, setup
+     - +0.26 to +0.35
+     - -0.06 to -0.02
+     - +0.14 to +0.18
+     - -0.02 to +0.02
+   * - input, hold
+     - +0.31 to +0.40
+     - -0.11 to -0.02
+     - +0.07 to +0.10
+     - -0.02 to 0.00
+   * - output, setup
+     - +0.05 to +0.33
+     - -0.25 to -0.03
+     - -0.08 to -0.07
+     - -0.11
+   * - output, hold
+     - -0.28 to -0.02
+     - +0.01 to +0.25
+     - -0.03 to +0.15
+     - 0.00 to +0.18
+   * - through, setup
+     - +0.27 to +0.32
+     - -0.14 to -0.10
+     - -0.03 to -0.01
+     - -0.15 to +0.01
+   * - through, hold
+     - +0.39 to +0.62
+     - +0.86 to +0.97
+     - +0.22 to +0.30
+     - +0.31 to +0.33
+
+At ``u_pair0``'s ``slot_valid`` the fast hold slack is now 0.006 ns on the
+view and 0.008 ns flat, against 0.097 ns on the old view. The input checks
+come out up to 0.11 ns pessimistic where a pin's slew lies inside the range.
+The clock-to-output and input-to-output arcs of ``write_timing_model`` carry
+only the latest delay, which the top then uses for hold too, so output and
+through hold stay optimistic by up to 0.25 ns and 0.97 ns. Output setup reads
+pessimistic because the top times a view's output against the pin's whole
+load, where flat timing sees the wire's resistance shield part of it. The
+read select's arcs are not unate, so through setup also reads pessimistic.
 
 Shift mode
 ~~~~~~~~~~

@@ -182,23 +182,46 @@ proc path_ends {path_end} {
   return [list [get_full_name [$start pin]] [get_full_name [$path_end pin]]]
 }
 
+# Each kind of path is taken alike from the netlist and from the view:
+# inputs to the registers inside, registers inside to outputs, and inputs
+# straight through to outputs. A view has no registers, so there the inputs
+# end at their check arcs and the outputs start at the clock pin. A path
+# through both an input and an output counts only as the third kind.
+set data_pins [all_registers -data_pins]
+set clock_pins [all_registers -clock_pins]
+proc inside {pins owner} {
+  upvar #0 level level
+  if {$level eq "tower_pair"} {
+    return $pins
+  }
+  return [get_pins -quiet [lsearch -all -inline -glob [lmap pin $pins {get_full_name $pin}] "$owner/*"]]
+}
+
 set owners [expr {$level eq "gila_tpg" ? $pairs : {tower_pair}}]
 set all_boundary {}
 foreach owner $owners {
-  foreach direction {input output} {
-    set pins [boundary_pins $owner $direction]
-    if {$pins eq ""} {
-      error "no $direction pins found on $owner"
-    }
-    lappend all_boundary {*}$pins
+  set inputs [boundary_pins $owner input]
+  set outputs [boundary_pins $owner output]
+  if {$inputs eq "" || $outputs eq ""} {
+    error "no boundary pins found on $owner"
+  }
+  lappend all_boundary {*}$inputs {*}$outputs
+  if {$partition eq "abstract"} {
+    set kinds [list \
+      input [list -to $inputs] \
+      output [list -from [get_pins $owner/clk] -through $outputs] \
+      through [list -through $inputs -through $outputs]]
+  } else {
+    set kinds [list \
+      input [list -through $inputs -to [inside $data_pins $owner]] \
+      output [list -from [inside $clock_pins $owner] -through $outputs] \
+      through [list -through $inputs -through $outputs]]
+  }
+  foreach {kind arguments} $kinds {
     foreach {check side} {setup max hold min} {
-      if {$partition eq "abstract" && $direction eq "input"} {
-        set found [find_timing_paths -to $pins -path_delay $side -group_path_count 1]
-      } else {
-        set found [find_timing_paths -through $pins -path_delay $side -group_path_count 1]
-      }
+      set found [find_timing_paths {*}$arguments -path_delay $side -group_path_count 1]
       if {$found eq ""} {
-        figure boundary $owner $direction $check none
+        figure boundary $owner $kind $check none
         continue
       }
       set worst [lindex $found 0]
@@ -208,7 +231,7 @@ foreach owner $owners {
         }
       }
       lassign [path_ends $worst] from to
-      figure boundary $owner $direction $check [ns [$worst slack]] from $from to $to
+      figure boundary $owner $kind $check [ns [$worst slack]] from $from to $to
     }
   }
 }

@@ -58,6 +58,11 @@ export PRE_CTS_TCL = $(COMMON_HOME)/padding.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_HOME)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
+# Setup is repaired 0.1 ns past the SDC, because sign-off's extraction and
+# 5% derates read the configuration read-back path (cfg_addr to cfg_rdata)
+# 0.04 ns short where the flow read it 0.02 ns short (run record
+# tower_pair-signoff-04).
+export SETUP_SLACK_MARGIN = 0.1
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_HOME)/global_route.tcl
