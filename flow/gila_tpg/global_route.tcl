@@ -21,10 +21,15 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# The flow's incremental global routes (after power recovery and in antenna
-# repair) run without -allow_congestion, so a pass that is allowed to finish
-# with overflow stops there (GRT-0116, run record route-01). They get the
-# flag here.
+# Antennas are repaired after detailed routing. The repair after global
+# routing inserted 1,581 diodes and then stopped in its own incremental route
+# after 30 minutes (GRT-0232, routing congestion too high, run record
+# route-12).
+set ::env(SKIP_ANTENNA_REPAIR) 1
+
+# The flow's incremental global route after power recovery runs without
+# -allow_congestion, so a pass that is allowed to finish with overflow stops
+# there (GRT-0116, run record route-01). It gets the flag here.
 rename global_route global_route_stock
 proc global_route { args } {
   if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
