@@ -5,15 +5,8 @@ read_db $::env(HANDOFF_DB)
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-set points [[$block getDieAreaPolygon] getPoints]
-set outline {}
-for {set index 0} {$index < [$points size]} {incr index} {
-  set point [$points get $index]
-  lappend outline [list [$point getX] [$point getY]]
-}
-if {[lindex $outline 0] eq [lindex $outline end]} {
-  set outline [lrange $outline 0 end-1]
-}
+source [file join [file dirname [info script]] outline.tcl]
+set outline [die_outline $block]
 set polygon [join [lmap point $outline {format "%g %g" {*}[lmap value $point {expr {double($value) / $dbu}}]}] " "]
 
 set channel [open $::env(HANDOFF_ABSTRACT)]

@@ -8,15 +8,8 @@ proc um {value} {
 }
 
 # notch corner and inner edges from the outline
-set points [[$block getDieAreaPolygon] getPoints]
-set outline {}
-for {set index 0} {$index < [$points size]} {incr index} {
-  set point [$points get $index]
-  lappend outline [list [$point getX] [$point getY]]
-}
-if {[lindex $outline 0] eq [lindex $outline end]} {
-  set outline [lrange $outline 0 end-1]
-}
+source [file join [file dirname [info script]] outline.tcl]
+set outline [die_outline $block]
 set die [$block getDieArea]
 set corner {}
 foreach point $outline {
