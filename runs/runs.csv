@@ -38,7 +38,7 @@ gila_tpg-route-10,gila_tpg,detailed route of route-07 ended after 13 iterations 
 gila_tpg-signoff-02,gila_tpg,final of route-10 (SIGNOFF FAIL; 22 passed),-1.376,,-0.974,240,1454,387502,def9572
 tower_pair-signoff-03,tower_pair,final of the partition rebuilt with the refactored scan stitching (SIGNOFF PASS; 27 passed),0.363,0.000,0.067,0,0,186768,d5f0e74
 gila_tpg-signoff-03,gila_tpg,final of route-10 after the partition's own run (SIGNOFF FAIL; 23 passed),-1.376,-97.466,-0.974,240,1454,387502,2d5d1c9
-gila_tpg-route-11,gila_tpg,trial: crossbar slices spread over the whole exit channel (7532 overflowed edges at 0.1 derating; 68303 at 0.6/0.45/0.2/0.15); stopped in global routing,,,,7532,,,9e622a3
+gila_tpg-route-11,gila_tpg,trial: crossbar slices spread over the whole exit channel (7532 overflowed edges at 0.1 derating; 68303 at 0.6/0.45/0.2/0.15); stopped in global routing,,,,7532,,,b97c450
 tower_pair-signoff-04,tower_pair,final with port budgets from the routed top (SIGNOFF FAIL; slack only),-0.040,,,0,0,,70e667b
 tower_pair-signoff-05,tower_pair,final with setup repaired 0.1 ns past the SDC (SIGNOFF FAIL; slack only),-0.044,,,0,0,,70e667b
 tower_pair-signoff-06,tower_pair,final with read-path legs of 3.9 and 4.9 ns (SIGNOFF PASS; 28 passed),0.072,0.000,0.077,0,0,189297,6fc19a3
