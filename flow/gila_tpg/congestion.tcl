@@ -9,8 +9,11 @@ set_global_routing_layer_adjustment met1-met4 0.2
 set_global_routing_layer_adjustment met5 0.0
 set_routing_layers -signal met1-met5 -clock met3-met5
 
+# with CONGESTION_ITERATIONS empty, the report of an earlier route is drawn
 set report $::env(CONGESTION_REPORT)
-global_route -congestion_report_file $report -allow_congestion -congestion_iterations $::env(CONGESTION_ITERATIONS) -verbose
+if {$::env(CONGESTION_ITERATIONS) ne ""} {
+  global_route -congestion_report_file $report -allow_congestion -congestion_iterations $::env(CONGESTION_ITERATIONS) -verbose
+}
 
 set block [ord::get_db_block]
 set channel [open $::env(PICTURE_BOXES) w]

@@ -18,6 +18,15 @@ estimate_parasitics -placement
 # scan paths into SCD pins are timed with scan_en held as well.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
+# long clock nets
+# The tree under the read clock gates reaches 16 gates and their delay
+# buffers spread over the die, and one of its nets ran 4 mm with nine
+# clkbuf_16 loads: 1.57 ns of slew at the slow corner against the 1.0 ns
+# limit, 21 clock pins over it. Buffering clock wires longer than 600 um
+# cleared every clock pin in a trial on the clock tree of run route-12.
+repair_clock_nets -max_wire_length 600
+estimate_parasitics -placement
+
 # read registers to the core's mean arrival
 # Each read clock gate stands on a leaf of the tree, so its registers come
 # a gate and a subtree after the core's registers: 0.92 ns at the slow

@@ -60,3 +60,51 @@ so the next run rebuilds the top from synthesis.
 
 Not checked: detailed routing and the repair sessions on the global route,
 which did not run.
+
+Rebuilt from synthesis (gila_tpg-route-12b)
+-------------------------------------------
+
+Run ``gila_tpg-route-12b`` is the same flow from synthesis on the views of
+the partition of ``tower_pair-signoff-06``, with antennas left to the repair
+after detailed routing. The repair sessions on the global route ran in
+10 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Before (ns)
+     - After (ns)
+   * - setup, slew and capacitance, slow, func
+     - setup -0.716 (TNS -5.39), 936 slew and 139 capacitance misses
+     - setup +0.054, 29 slew misses left, all but six on clock nets
+   * - hold, slow, func
+     - -1.166
+     - +0.054
+   * - hold, slow, shift
+     - +0.054
+     - +0.054
+   * - hold, fast, func
+     - -0.315
+     - -0.019 (one endpoint, RSZ-0064)
+   * - hold, fast, shift
+     - -0.043
+     - +0.050
+
+The global route overflowed by 220 gcell edges (172 on ``met3``) after 30
+iterations, with 5.62 m of wire. Its congestion report lists four gcells
+after the last iteration:
+
+.. image:: route-12b-congestion.png
+
+Detailed routing at 10 threads then reported 111,612 violations after
+iteration 0 and 78,961 after iteration 1, against 68,176 and 50,096 for
+run ``route-09`` on the 240-edge global route of ``route-07``. The global
+route is nearly clean, so what the detailed router meets is local: the
+crossbar's pins and the ``met1`` and ``met2`` wires among them.
+
+The clock nets that repair leaves are the tree under the read clock gates:
+one net of it runs 4 mm with nine ``clkbuf_16`` loads (1.57 ns of slew at the
+slow corner). A trial of ``repair_clock_nets -max_wire_length 600`` on that
+tree buffered 17 nets with 42 cells and left no clock pin over 1.0 ns, and
+the clock-tree stage now runs it first.
