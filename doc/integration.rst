@@ -8,10 +8,11 @@ whose northeast notch belongs to the link team's serializer and PLL. Ports
 and registers are given in the Gila-TPG interface description, and the port
 budgets are derived in Timing constraints.
 
-The partition is signed off (run ``tower_pair-signoff-03``, SIGNOFF PASS).
-The top is not. Its views come from the route of run ``gila_tpg-route-10``,
-on which sign-off run ``gila_tpg-signoff-03`` gave SIGNOFF FAIL (section
-Open items).
+The partition is signed off (run ``tower_pair-signoff-06``, SIGNOFF PASS),
+and the views below were last written from its previous sign-off run
+``tower_pair-signoff-03``. The top is not signed off. Its views come from
+the route of run ``gila_tpg-route-10``, on which sign-off run
+``gila_tpg-signoff-03`` gave SIGNOFF FAIL (section Open items).
 
 Hand-off views
 --------------
@@ -444,36 +445,39 @@ Each item stands in ``signoff/pending`` with its figure.
    * - Item
      - State
    * - top-layout
-     - detailed routing of the top stopped at 1,454 violations after 13
-       iterations, with no antenna repair (``gila_tpg-route-10``). Sign-off
-       fails routing, DRC, LVS (99 shorts), antenna (1,369 nets), slack,
-       clocks (port skew 0.924 ns at ss against 0.5 ns) and electrical
-       (``gila_tpg-signoff-03``)
+     - detailed routing of the top is not clean (``gila_tpg-route-12b``:
+       111,612 violations after iteration 0, 28,305 after iteration 4); the
+       last top GDS is that of ``gila_tpg-route-10`` (1,454 violations, no
+       antenna repair), on which sign-off fails routing, DRC, LVS, antenna,
+       slack, clocks and electrical (``gila_tpg-signoff-03``)
    * - top-congestion
-     - the global route after the clock tree overflows by 240 gcell edges
-       (``gila_tpg-route-07``)
+     - the global route overflows by 220 gcell edges
+       (``gila_tpg-route-12b``)
    * - top-hold
-     - hold of the routed top is not repaired and misses by 0.974 ns at
-       ss and 0.328 ns at ff in both modes (``gila_tpg-signoff-03``)
-   * - top-clock-slew
-     - 36 clock pins over 150 ps at tt, worst 511 ps
-       (``gila_tpg-signoff-03``)
+     - hold is repaired after the clock tree and on the global route; one
+       endpoint is left at -0.019 ns at ff before detailed routing
+       (``gila_tpg-route-12b``)
+   * - top-clock-slew, top-port-skew
+     - 36 clock pins over 150 ps at tt on ``gila_tpg-signoff-03``; the read
+       registers are now within 0.19 ns of the core's mean arrival on the
+       tree of ``gila_tpg-route-12b``, and sign-off has not measured it
+   * - top-antenna
+     - the flow's antenna repair after global routing stops (GRT-0232), so
+       antennas are repaired after detailed routing
    * - flat-timing
-     - flat timing with sign-off's parasitics fails with the top: setup
-       -1.376 ns, hold -0.974 ns at ss and -0.328 ns at ff
+     - flat timing with sign-off's parasitics failed with the top of
+       ``gila_tpg-route-10``: setup -1.376 ns, hold -0.974 ns at ss and
+       -0.328 ns at ff
    * - partition-view-boundary
-     - the partition's views read up to 2.56 ns more input setup slack and
-       0.11 ns more input hold slack than the flat netlist, so the top's
-       boundary slack is optimistic
+     - the views agree with flat timing on input checks within 0.06 ns;
+       output and through hold read up to 0.18 and 0.33 ns optimistic
    * - sram-read-window
-     - the read path misses the estimated slow view by 0.374 ns (section
-       SRAM banks)
-   * - scan-shift
-     - passes on both final netlists, but on a route that is not clean
-   * - targets
-     - IR drop, channels and cell counts pass on a layout that is not
-       signed off
-   * - handoff-views
-     - the top's views come from a layout that is not signed off
+     - the read path misses the estimated slow view by up to 0.693 ns on
+       bank 5 port 1 (``gila_tpg-route-12b``, section SRAM banks)
+   * - scan-shift, targets, handoff-views
+     - last run on the layout of ``gila_tpg-route-10``, which is not signed
+       off and was built on the partition before its rebuild
+   * - make-signoff
+     - not run end to end from an empty build folder
    * - top-crossings, top-spef-names, top-record
      - fixed or recorded, and kept until the top is signed off
