@@ -446,7 +446,7 @@ Each item stands in ``signoff/pending`` with its figure.
      - State
    * - top-layout
      - detailed routing of the top is not clean (``gila_tpg-route-12b``:
-       111,612 violations after iteration 0, 28,305 after iteration 4); the
+       111,612 violations after iteration 0, 17,936 after iteration 6); the
        last top GDS is that of ``gila_tpg-route-10`` (1,454 violations, no
        antenna repair), on which sign-off fails routing, DRC, LVS, antenna,
        slack, clocks and electrical (``gila_tpg-signoff-03``)

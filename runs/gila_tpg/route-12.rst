@@ -97,11 +97,53 @@ after the last iteration:
 
 .. image:: route-12b-congestion.png
 
-Detailed routing at 10 threads then reported 111,612 violations after
-iteration 0 and 78,961 after iteration 1, against 68,176 and 50,096 for
-run ``route-09`` on the 240-edge global route of ``route-07``. The global
-route is nearly clean, so what the detailed router meets is local: the
-crossbar's pins and the ``met1`` and ``met2`` wires among them.
+Detailed routing at 10 threads, from 05:49, against run ``route-09`` on
+the 240-edge global route of ``route-07``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - ``route-12b``
+     - 111,612
+     - 78,961
+     - 70,688
+     - 40,201
+     - 28,305
+     - 22,360
+     - 17,936
+   * - ``route-09``
+     - 68,176
+     - 50,096
+     - 48,452
+     - 27,234
+     - 17,139
+     - 12,086
+     - 9,760
+
+Its first seven iterations took 63 minutes, 8 to 12 each. The router's
+report after iteration 5 places half of its violations in the exit channel
+east of the band (7,410 of 14,775 listed), then the south strip (2,490),
+the band beside the exit channel (2,289), the north strip (912) and the
+spine (820). They are ``met1`` shorts (6,957), ``met1`` spacing (2,914),
+``met2`` shorts (2,655) and ``met2`` spacing (1,627). The global route is
+nearly clean, so what the detailed router meets is local: the pins of the
+crossbar's cells, of the slot registers in the strips and of the repair
+and hold buffers beside them, and the ``met1`` and ``met2`` wires among
+them. The run was still routing when this record was written.
+
+A derating of 0.6 on ``met1`` and 0.45 on ``met2`` over the crossbar alone,
+by ``set_global_routing_region_adjustment`` on this clock-tree database,
+gave the router capacities far above the layers' own (``met1`` 2,167,321
+against 901,738 and ``met2`` 13,445,381 against 757,508 in its resource
+table), as in run record ``route-11``, so the command cannot serve here.
 
 The clock nets that repair leaves are the tree under the read clock gates:
 one net of it runs 4 mm with nine ``clkbuf_16`` loads (1.57 ns of slew at the
