@@ -137,7 +137,40 @@ spine (820). They are ``met1`` shorts (6,957), ``met1`` spacing (2,914),
 nearly clean, so what the detailed router meets is local: the pins of the
 crossbar's cells, of the slot registers in the strips and of the repair
 and hold buffers beside them, and the ``met1`` and ``met2`` wires among
-them. The run was still routing when this record was written.
+them. The run was still routing when this record was written, at 15,492,
+12,656, 10,503 and 5,976 violations after iterations 7 to 10.
+
+Crossbar spread evenly beside the exit channel (trial)
+------------------------------------------------------
+
+A trial in a scratch folder moved each slice after global placement into
+a strip of its own, 110.6 x 285 um, side by side from the band's west edge
+to the spine's east edge, each cell by its rank in x and y among its
+slice's cells, so that the slices stood at about 43% everywhere instead of
+the placer's clusters. It then ran the same stages at 4 and 5 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``route-12b``
+     - trial
+   * - overflowed gcell edges after 30 iterations
+     - 220
+     - 129
+   * - wirelength
+     - 5.62 m
+     - 5.50 m
+   * - setup after repair on the global route (slow)
+     - +0.054 ns
+     - +0.024 ns
+   * - detailed-routing violations after iterations 0 and 1
+     - 111,612 and 78,961
+     - 115,251 and 85,273
+
+The even spread cleared part of the global overflow but not the detailed
+router's violations, so the local crowding that stops the router is not
+only the crossbar's clustering. The trial was not taken.
 
 A derating of 0.6 on ``met1`` and 0.45 on ``met2`` over the crossbar alone,
 by ``set_global_routing_region_adjustment`` on this clock-tree database,
