@@ -94,6 +94,14 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {800 500}
 export PRE_GLOBAL_PLACE_TCL = $(LEVEL_HOME)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_HOME)/global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(COMMON_HOME)/padding.tcl
+# Every legalization keeps one site free on each side of a cell. With none,
+# the cells that the placement scripts move into their regions (860 crossbar
+# cells onto the regions' edges, 704 output registers and zeroing gates onto
+# their slices, 1,024 read registers beside their banks' dout pins) were
+# packed edge to edge: 30 um tiles at 0.6 to 0.8 of their area in cells held
+# 938 of the 5,976 detailed-routing violations after iteration 10 of run
+# gila_tpg-route-12b, mostly met1 and met2 shorts at the pins.
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
 # clock tree
 export PRE_CTS_TCL = $(LEVEL_HOME)/pre_cts.tcl
