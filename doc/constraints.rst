@@ -113,12 +113,12 @@ Port budgets in functional mode
      - 0.0
      - 6.1
 
-The budgets were first derived at the slow corner from the following
-figures, with wire delays estimated for repeated met3 and met4 routes before
-the top was routed. Every minimum delay was 0 ns then, on the assumption that
-a register of the top launches no earlier than its clock-to-output at the
-fast corner. Where the routed top showed less room, the budgets were
-tightened (section Budgets measured on the routed top).
+The maximum delays are derived at the slow corner from the figures below,
+with wire delays estimated for repeated met3 and met4 routes. Where flat
+timing of the routed top needs more, the budget follows the measured
+arrival, which sets both legs of the configuration read and ``rst_n``. The
+minimum delays are those measured (section Budgets measured on the routed
+top).
 
 .. list-table::
    :header-rows: 1
@@ -154,8 +154,8 @@ The remainder is 12.125 - 1.3 - 2.4 = 8.4 ns, so the outside delay is
 1.3 + 4.2 = 5.5 ns.
 
 **Primitives.** The output register at the notch corner is up to 1.5 mm of
-top wire away (``u_pair1`` and ``u_pair3``, section Floorplan of the
-specification). Outside: 0.9 for the wire + 0.29 setup + 0.3 skew = 1.49, or
+top wire away (``u_pair1`` and ``u_pair3``, Gila-TPG specification, section
+Floorplan). Outside: 0.9 for the wire + 0.29 setup + 0.3 skew = 1.49, or
 1.6 ns derated. Inside: 0.61 + 0.23 output buffer + 0.3 skew = 1.14, or
 1.2 ns derated. The remainder is 9.3 ns, so the outside delay is
 1.6 + 4.65 = 6.25, rounded to 6.5 ns.
@@ -172,7 +172,7 @@ block, or 2.9 mm of wire each way.
    * - Part
      - Sum (ns)
      - Derated (ns)
-     - Budget (ns)
+     - Derived budget (ns)
    * - ``cfg_addr``: 0.61 + 1.74 wire + 0.3 skew
      - 2.65
      - 2.8
@@ -187,8 +187,10 @@ block, or 2.9 mm of wire each way.
      - 4.35
      - 4.5
 
-Only 1.3 ns is left over on this path. Each outside leg is rounded up to the
-next 0.5 ns and the partition keeps the rest, 1.0 ns above its need.
+Only 1.3 ns is left over on this path, and with each outside leg rounded up
+to the next 0.5 ns the partition would keep 4.6 ns. The routed top needs
+3.85 and 4.83 ns on the two legs, so they are 3.9 and 4.9 ns and the
+partition keeps 3.3 ns.
 
 **Configuration write, reset and test controls.** These come from the south
 end of the band to all four partitions. Outside: 0.61 + 1.74 for 2.9 mm +
@@ -197,11 +199,12 @@ Inside: 0.23 + 1.0 for ``rst_n`` to fan out to every resettable register +
 0.4 for the reset gate + 0.97 setup + 0.3 skew = 2.9, or 3.05 ns derated.
 The remainder is 5.8 ns, so the outside delay is 3.3 + 2.9 = 6.2, rounded to
 6.0 ns. ``scan_out`` takes the same figure. It carries no functional data.
+The routed top needs 6.95 ns on ``rst_n``, so its budget is 7.0 ns.
 
 Budgets measured on the routed top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The budgets were checked by flat timing of the routed top of run
+The budgets are held against flat timing of the routed top of run
 ``gila_tpg-route-10``, with the partition netlists expanded and sign-off's
 extraction (max RC at slow, min RC at fast). An input's outside delay is its
 arrival at the partition pin less the mean clock arrival at the registers of
@@ -217,99 +220,90 @@ hold uncertainty. Each figure is the worst pin over the four instances.
      - Max at slow (ns)
      - Min at slow (ns)
      - Min at fast (ns)
-     - Budget before (ns)
-     - Budget now (ns)
+     - Budget, max and min (ns)
    * - ``cfg_addr``
      - 3.85
      - 1.49
      - 0.56
-     - 3.0, 0.0
      - 3.9, 0.0
    * - ``cfg_rdata``
      - 4.83
      - 0.95
      - 0.27
-     - 4.5, 0.0
      - 4.9, 0.0
    * - ``rst_n``
      - 6.95
      - 4.39
      - 1.45
-     - 6.0, 0.0
      - 7.0, 0.0
    * - ``cfg_we``
      - 1.15
      - -0.40
      - -0.13
-     - 6.0, 0.0
      - 6.0, -0.5
    * - ``cfg_wdata``
      - 4.89
      - 1.28
      - 0.48
      - 6.0, 0.0
-     - 6.0, 0.0
    * - ``slot_data``
      - 1.64
      - 0.12
      - -0.02
-     - 5.5, 0.0
      - 5.5, -0.1
    * - ``slot_error``
      - 1.39
      - 0.22
      - 0.02
-     - 5.5, 0.0
      - 5.5, -0.1
    * - ``slot_valid``
      - 1.23
      - -0.54
      - -0.18
-     - 5.5, 0.0
      - 5.5, -0.6
    * - ``tp_data``
      - 6.26
      - 0.82
      - 0.22
      - 6.5, 0.0
-     - 6.5, 0.0
    * - ``tp_valid``
      - 5.53
      - 2.12
      - 0.65
-     - 6.5, 0.0
      - 6.5, 0.0
    * - ``scan_in``
      - 7.26
      - 0.17
      - 0.04
      - 6.0, 0.0
-     - 6.0, 0.0
    * - ``scan_out``
      - 8.44
      - 1.71
      - 0.63
-     - 6.0, 0.0
      - 6.0, 0.0
 
 The top clocks the partition's registers late against its own, by about
 1.2 ns at slow and 0.4 ns at fast, which takes the minimum delays of
 ``slot_valid`` and ``cfg_we`` below zero. One SDC serves both corners, so each
 minimum is the lower of the two, rounded down to 0.1 ns. Maximum delays are
-rounded up to the next 0.5 ns, except the two legs of the configuration read,
-which share one cycle with the read select and are rounded up to the next
-0.1 ns. ``scan_in`` and ``scan_out`` exceed their
-functional budget for the same reason but carry shift data only, which has
-its own 20 ns budget, so they are left as they are.
+the derived ones, or the measured ones rounded up to the next 0.5 ns where
+those are larger. The two legs of the configuration read share one cycle
+with the read select and are rounded up to the next 0.1 ns instead.
+``scan_in`` and ``scan_out`` exceed their functional budget for the same
+reason but carry shift data only, which has its own 20 ns budget, so they
+keep the derived figure.
 
 The read path leaves the partition 12.125 - 3.9 - 4.9 = 3.3 ns. The two
 outside legs are each the worst of four instances, and no instance has both
 (the largest sum in one instance is 8.0 ns, in ``u_pair3``). With legs of
-4.0 and 5.0 ns the rebuilt partition missed the read path at sign-off by
-0.040 ns (run ``tower_pair-signoff-04``), and by 0.044 ns with setup repaired
-0.1 ns past the SDC (``tower_pair-signoff-05``). The read select ends in an
-``a2111o_4``, the largest of its footprint, which the flow's repair may
-not swap for another footprint.
+4.0 and 5.0 ns the partition missed the read path at sign-off by 0.040 ns,
+and by 0.044 ns with setup repaired 0.1 ns past the SDC (runs
+``tower_pair-signoff-04`` and ``-05``). The read select ends in an
+``a2111o_4``, the largest cell of its footprint, which the flow's repair may
+not exchange for another footprint. The flow repairs setup 0.1 ns past the
+SDC (``SETUP_SLACK_MARGIN`` in ``flow/tower_pair/config.mk``), because with
+the legs of 4.0 and 5.0 ns sign-off read the read path 0.04 ns short where
+the flow read it 0.02 ns short (run ``tower_pair-signoff-04``).
 
 The top's loads at the pins are the outputs' loads in the SDC, rounded up.
 
@@ -329,39 +323,20 @@ The top's loads at the pins are the outputs' loads in the SDC, rounded up.
      - 0.092
      - 0.100
 
-Timed against these constraints, the routed partition of the same run
-(6_final with sign-off's extraction) does not close, so it must be built
-again.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Budgets before
-     - Budgets now
-   * - setup WNS at slow
-     - +0.363 ns
-     - -3.969 ns, 28 endpoints, ``cfg_addr`` to ``cfg_rdata``
-   * - hold WNS at fast
-     - +0.067 ns
-     - -0.378 ns, 361 endpoints, ``slot_valid``, ``cfg_we``, ``slot_data``
-       and ``slot_error``
-   * - maximum transition at slow
-     - met
-     - 4.2 ns on the ``cfg_rdata`` outputs
-
-The ``cfg_rdata`` outputs are driven by ``clkdlybuf4s15_1`` delay cells,
-which take 3.5 ns into 0.28 pF. With the budget tightening alone (20 fF
-loads) the read path misses by 1.12 ns.
+Built against these budgets, the partition signs off (run
+``tower_pair-signoff-06``: SIGNOFF PASS, 28 checks, setup +0.072 ns, hold
++0.077 ns).
 
 Timing views
 ~~~~~~~~~~~~
 
 ``flow/common/abstract.sh`` writes the partition's Liberty views from
-``6_final.odb`` with ``write_timing_model``, one corner a session, because
-with several corners loaded the fast view gets the slow clock-to-output.
-The session reads ``func.sdc`` and differs from sign-off in four ways, each of
-which made the views read more slack than flat timing.
+``6_final.odb`` with ``write_timing_model``, with one corner loaded at a
+time, because with several corners loaded the fast view gets the slow
+clock-to-output. The views are written with ``func.sdc`` and differ from
+sign-off in four ways. Without them the views read 0.2 to 0.4 ns more input
+slack than flat timing at slow and about 0.1 ns more at fast (run record
+``tower_pair/signoff-06``).
 
 .. list-table::
    :header-rows: 1
@@ -415,58 +390,46 @@ The slew ranges cover every pin of the four instances in the flat timing of
 
 The typical view takes the slow and fast ranges together. The table below
 gives the difference between the slack read on the views and the flat slack
-at the same pins, as the range over the four instances (positive where the
-view is optimistic). The kinds of path are inputs to the partition's
-registers, its registers to outputs, and inputs through to outputs.
+at the same pins of the routed top of run ``gila_tpg-route-10``, as the
+range over the four instances (positive where the view is optimistic). The
+kinds of path are inputs to the partition's registers, its registers to
+outputs, and inputs through to outputs.
 
 .. list-table::
    :header-rows: 1
 
    * - Path, check
-     - Slow, before (ns)
-     - Slow, now (ns)
-     - Fast, before (ns)
-     - Fast, now (ns)
+     - Slow (ns)
+     - Fast (ns)
    * - input, setup
-     - +0.26 to +0.35
      - -0.06 to -0.02
-     - +0.14 to +0.18
      - -0.02 to +0.02
    * - input, hold
-     - +0.31 to +0.40
      - -0.11 to -0.02
-     - +0.07 to +0.10
      - -0.02 to 0.00
    * - output, setup
-     - +0.05 to +0.33
      - -0.25 to -0.03
-     - -0.08 to -0.07
      - -0.11
    * - output, hold
-     - -0.28 to -0.02
      - +0.01 to +0.25
-     - -0.03 to +0.15
      - 0.00 to +0.18
    * - through, setup
-     - +0.27 to +0.32
      - -0.14 to -0.10
-     - -0.03 to -0.01
      - -0.15 to +0.01
    * - through, hold
-     - +0.39 to +0.62
      - +0.86 to +0.97
-     - +0.22 to +0.30
      - +0.31 to +0.33
 
-At ``u_pair0``'s ``slot_valid`` the fast hold slack is now 0.006 ns on the
-view and 0.008 ns flat, against 0.097 ns on the old view. The input checks
-come out up to 0.11 ns pessimistic where a pin's slew lies inside the range.
-The clock-to-output and input-to-output arcs of ``write_timing_model`` carry
-only the latest delay, which the top then uses for hold too, so output and
-through hold stay optimistic by up to 0.25 ns and 0.97 ns. Output setup reads
-pessimistic because the top times a view's output against the pin's whole
-load, where flat timing sees the wire's resistance shield part of it. The
-read select's arcs are not unate, so through setup also reads pessimistic.
+At ``u_pair0``'s ``slot_valid`` the fast hold slack is 0.006 ns on the view
+and 0.008 ns flat. The input checks come out up to 0.11 ns pessimistic where
+a pin's slew lies inside the range. The clock-to-output and input-to-output
+arcs of ``write_timing_model`` carry only the latest delay, which the top
+then uses for hold too, so output and through hold stay optimistic by up to
+0.25 ns and 0.97 ns at slow and 0.18 ns and 0.33 ns at fast (open item
+``partition-view-boundary``). Output setup reads pessimistic because the top
+times a view's output against the pin's whole load, where flat timing sees
+the wire's resistance shield part of it. The read select's arcs are not
+unate, so through setup also reads pessimistic.
 
 Shift mode
 ~~~~~~~~~~
@@ -508,17 +471,18 @@ Clocks and modes
      - Clocks
      - ``scan_en``, ``test_mode``
    * - ``func.sdc``
-     - sign-off, functional mode
+     - sign-off, functional mode, and the flow's repair steps in
+       functional mode
      - ``clk`` 12.475 ns, ``aclk`` 24.95 ns
      - 0 by case analysis
    * - ``shift.sdc``
-     - sign-off, shift mode
+     - sign-off, shift mode, and the flow's hold repair in shift mode
      - ``clk`` 50 ns
      - 1 by case analysis
    * - ``flow.sdc``
      - the implementation flow
      - ``clk`` 12.475 ns, ``aclk`` 24.95 ns
-     - free
+     - free up to the clock tree, then 0
 
 ``clk`` is defined on its port. ``aclk`` is a generated clock on the output
 pin of the clock gate, ``u_aclk_gate/u_cell/GCLK``. The gate passes one core
@@ -532,13 +496,15 @@ the port constraints from ``interface.sdc``. ``shift.sdc`` is complete in
 itself. In shift mode the clock gates are open, so ``aclk`` is ``clk`` itself
 and needs no clock of its own.
 
-Uncertainties, derates, drivers and loads are those of the partition. The
+Uncertainties, derates and the ``sky130_fd_sc_hd__buf_4`` driving every
+input are those of the partition, and every output carries 20 fF. The
 banks have a typical view only, so their cells carry a 10% derate early and
 late (``set_timing_derate`` on the library cell
 ``sky130_sram_2kbyte_1rw1r_32x512_8``). The kit gives the banks' address and
 write mask pins a 0.04 ns transition limit that no cell meets at the slow
 corner. The run-time copy of the view from ``make kit`` leaves it out, and
-those pins are held to the design's 1.0 ns limit instead.
+those pins are held to the design's 1.0 ns limit instead, as sign-off's
+configuration lists them.
 
 Port budgets in functional mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -611,13 +577,13 @@ Exceptions
      - ``shift``
      - Every scan flop takes its scan input, the clock gates are open and
        the synchronizers are bypassed, so only the shift paths are timed.
-
    * - ``set_case_analysis 0`` on ``scan_en`` and ``test_mode``
-     - flow, from the clock tree on
+     - flow, from the clock tree on (``flow/gila_tpg/post_cts.tcl``)
      - With both corners loaded, the latency of ``aclk`` mixes the corners,
-       and the paths from the test controls and the scan links into the AXI
-       registers read up to 11 ns short. The flow's repair after the tree
-       and every later stage see the functional mode only, and the shift
-       mode is judged by sign-off, one corner at a time.
+       and the paths from the test controls into the AXI registers read up
+       to 11 ns short. The repair after the tree and the flow's later
+       stages therefore time the functional mode only. The hold stage and the repair on the global route load one
+       corner and one mode at a time, with ``func.sdc`` or ``shift.sdc``,
+       so shift-mode hold is repaired there.
 
 There are no false paths, multicycle paths or clock groups at the top.

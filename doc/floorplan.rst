@@ -6,16 +6,16 @@ notch (x 2036 to 3376, y 1400 to 2206) cut from its northeast corner. Eight
 table banks stand in two columns either side of the crossbar band, and the
 four ``tower_pair`` partitions form a 2 x 2 array east of the spine, between
 the south and north strips. The regions and their sizes are those of the
-Gila-TPG specification, section Floorplan. This document gives how the
-scripts in ``flow/gila_tpg/`` place them and the figures that the floorplan
-check (``scripts/check_floorplan.tcl``) holds them to.
+Gila-TPG specification, section Floorplan. They are set in
+``flow/gila_tpg/regions.tcl``, placed by the scripts named below, and held
+by the floorplan check (``scripts/check_floorplan.tcl``).
 
 Outline
 -------
 
 The die is drawn as the L itself, a polygon of six vertices given as
-``DIE_AREA`` and ``CORE_AREA`` in ``flow/gila_tpg/config.mk``. With the
-installed OpenROAD (26Q2) every tool of the flow that was tried accepts it:
+``DIE_AREA`` and ``CORE_AREA`` in ``flow/gila_tpg/config.mk``. The installed
+OpenROAD (26Q2) accepts it at every step of the flow:
 
 .. list-table::
    :header-rows: 1
@@ -23,28 +23,29 @@ installed OpenROAD (26Q2) every tool of the flow that was tried accepts it:
    * - Step
      - Behaviour with the polygon die
    * - ``initialize_floorplan``
-     - ``IFP-0106 Initializing floorplan in polygon mode`` and ``IFP-1002
-       Added 811 polygon-aware rows``; rows stop at the notch
+     - polygon mode (``IFP-0106``) with polygon-aware rows (``IFP-1002``),
+       which stop at the notch
    * - database
      - obstructions on every layer from ``nwell`` to ``met5`` and a hard
-       placement blockage over the notch, added by the tool
+       placement blockage over the notch, added by the tool and marked as
+       reserved
    * - ``tapcell``
      - no tap in the notch
    * - ``pdngen``
-     - no strap in the notch, straps end on its edges
+     - no strap in the notch
    * - ``place_pins``, ``place_pin``
      - pins placed on the notch's inner edges
    * - global placement, detailed placement
      - no cell in the notch
-   * - global routing
-     - no route through the notch (a test net from the east edge to the
-       notch's west edge was routed around it)
+   * - global and detailed routing
+     - no wire in the notch (routed database of run ``gila_tpg-route-10``)
 
-This was found on a scratch netlist with the top's ports, eight SRAMs and
-four partition stand-ins, before the RTL was complete. Detailed routing has
-not yet been run on the polygon die. The floorplan check fails if any of
-``met1`` to ``met5`` lacks an obstruction over the notch, or if a cell or a
-supply strap lies in it.
+The final stage's removal of routing obstructions stops on the reserved
+obstruction (``ODB-1111``), so ``flow/gila_tpg/final_report.tcl`` unmarks
+it and it stays in the database. The global placer counts the notch's
+blockage (1.08 mm2) against the free area of every placement region, so
+regions and fences cannot be used in global placement of the top (run
+records ``place-03`` and ``route-11``).
 
 The core is the same polygon. The site grid (0.46 um) puts its east edge at
 x = 3375.94 um, and the rows end there.
@@ -109,10 +110,13 @@ edge. Bank 2 *L* is placed west of the band in orientation ``MY``, and bank
 2 *L* + 1 east of it in ``R0``, so port 0 of every bank faces the band and
 both read buses end within 531 um of it. The columns stand flush with the
 band (x = 803 and x = 1103), which leaves 119.9 um of margin west of the west
-column and 59.9 um east of the east column. The west margin holds the link
-inputs and their CRC checks next to the port 1 pins of the west banks, and
-at 60 um it overflowed in global routing (run record ``place-05``), so it
-was widened at the cost of the spine, which is 190 um wide.
+column and 59.9 um east of the east column.
+
+The west margin holds the link inputs and their CRC checks next to the
+port 1 pins of the west banks. It is 120 um wide, because at 60 um it
+overflowed in global routing and the router stopped with ``GRT-0228``
+(run records ``place-05`` and ``place-06``). The spine gave up the
+difference and is 190 um wide.
 
 Bank rows
 ~~~~~~~~~
@@ -120,7 +124,7 @@ Bank rows
 Row *L* holds banks 2 *L* and 2 *L* + 1. The rows are stacked from a 60 um
 south margin with the channels of the specification (60, 300 and 60 um), and
 each row's top edge is then moved to the nearest 6.9 *k* + 0.8 um, an offset
-at which the router was seen to reach SRAM pins without overflow.
+at which the router was seen to reach the SRAM pins without overflow.
 
 .. list-table::
    :header-rows: 1
@@ -157,112 +161,278 @@ Band, exit channel and strips
 The band is 300 um wide. A horizontal cut below the crossbar carries the 176
 source wires of bank rows 0 and 1, the 160 map bits, the table write bus
 (about 47 wires) and the table read return of 32 wires, about 420 nets.
-The table read word comes back down the band one bank row at a time: each
+The table read word comes back down the band one bank row at a time. Each
 row's return select passes its own bank's word or the word from the row
-above, so 32 wires pass between rows in place of up to 128. The band
-offers 652 ``met2`` and 326 ``met4`` vertical tracks. The ``met4`` straps
-(1.6 um every 27.14 um) take about 22 of them, and with the global router's
-10% derating about 860 vertical tracks are left.
+above, so 32 wires pass between rows in place of up to 128. The band offers
+652 ``met2`` and 326 ``met4`` vertical tracks. The ``met4`` straps (1.6 um
+every 27.14 um) take about 22 of them, and with the global router's 10%
+derating about 860 vertical tracks are left.
 
 The exit channel carries the 352 crossbar outputs and the read data of banks
 2 to 5 between rows 1 and 2. Across its 301 um it offers 885 ``met1``, 443
 ``met3`` and 88 ``met5`` horizontal tracks, about 1,270 after the straps and
-the derating. The strips are 200 um tall so that each carries
-its 176 slot wires, 66 primitive wires, the shared configuration bus and the
-test signals. ``met5`` is the only horizontal layer over the banks and the
-partitions. With two of its tracks to a gcell, the stock 20% derating
-would leave one, so the global router does not derate ``met5``. On ``met1``
-to ``met4`` the stock 20% left the 60 um channels between the bank rows,
-which carry the links' and read logic's wires from the west margin to the
-band, short of capacity, and their overflow spilled over the banks (run
-record ``route-07``: 3,178 overflowed gcell edges with 20%, 240 with 10%).
+the derating. The strips are 200 um tall so that each carries its 176 slot
+wires, 66 primitive wires, the shared configuration bus and the test
+signals.
+
+``met5`` is the only horizontal layer over the banks and the partitions.
+With two of its tracks to a gcell, the stock 20% derating would leave one,
+so the global router does not derate ``met5``. ``met1`` to ``met4`` are
+derated by 10%, because the 60 um channels between the bank rows carry the
+links' and read logic's wires from the west margin to the band, and with
+more derating their overflow spills over the banks: 3,178 overflowed gcell
+edges with 20% against 240 with 10% (run record ``route-07``), and 45,310
+with 0.6, 0.45, 0.2 and 0.15 on ``met1`` to ``met4`` (run record
+``route-11``). A heavier derating over the crossbar alone cannot be set,
+because ``set_global_routing_region_adjustment`` gives the router
+capacities above the layers' own (run records ``route-11`` and
+``route-12``).
+
+The latest global route of the top overflows by 220 gcell edges after 30
+rip-up iterations, 172 of them on ``met3`` and most in the exit channel
+east of the band, with 5.62 m of wire (run ``gila_tpg-route-12b``).
 
 Crossbar region
 ~~~~~~~~~~~~~~~
 
-The crossbar's 11 slices hold 13,036 cells (125,200 um2) and its output
-registers with their zeroing gates another 1,198 (25,000 um2), about
-150,000 um2 in all. They stand in the band beside the exit channel, in the
-exit channel east of the band and in the spine at its end, about 1,230 x
-285 um inside the keep-outs, or 351,000 um2. At a planned local density of
-45% the crossbar needs 333,000 um2, and the read registers of banks 3 and 5
-(about 8,000 um2) share the channel's edges.
+Each of the crossbar's 11 slices holds 1,137 cells, 13,700 um2 with its
+output registers (run record ``route-11``), so the crossbar needs about
+150,000 um2. It stands in the band beside the exit channel, in the exit
+channel east of the band and in the spine at its end, about 1,230 x 285 um
+inside the keep-outs, or 351,000 um2. At a planned local density of 45% the
+crossbar needs 333,000 um2, and the read registers of banks 3 and 5 (about
+8,000 um2) share the channel's edges.
 
-Each map bit drives the first select stage of its slot in all 11 slices,
-so the 160 map nets span the whole crossbar. Giving each slice a region
-of its own across the whole exit channel, west of the band included, put
-the slices at 36 to 40% of their regions, but it stretched every map net
-over 1,700 um and sent the western slices' 160 outputs back across the
-band: wirelength grew by 18%, and with the same 10% derating the first
-global route overflowed by 7,532 gcell edges against 240 (run record
-``route-11``). The crossbar therefore stays compact, where the global placer
-puts it.
+The crossbar is 11 bits wide and carries the two halves of each payload in
+the two cycles of a crossing (Gila-TPG specification, section Pipeline),
+because at 22 bits (16,791 cells) it overflowed the first global route by
+89,508 gcell edges (run records ``place-04`` and ``route-01``), and fences or
+an array placement in the band did worse (run record ``place-03``).
+
+The crossbar stays compact, where the global placer puts it. Each map bit
+drives the first select stage of its slot in all 11 slices, so the 160 map
+nets span the whole crossbar. Slices in regions of their own across the
+whole exit channel, west of the band included, stretched every map net over
+1,700 um and sent the western slices' outputs back across the band. That
+added 18% of wire and overflowed the global route by 7,532 gcell edges
+against 240 (run record ``route-11``). Slices spread evenly in strips side by
+side beside the exit channel lowered the global overflow to 129 against 220,
+but not the detailed router's violations (115,251 and 85,273 after
+iterations 0 and 1, against 111,612 and 78,961, run record ``route-12``).
 
 The banks block every vertical layer, so no net can cross a bank column
 from one row to the next. The table write bus therefore has one request
 register for each bank row, which the placer puts in the band beside its
 row, and the bus reaches each row up the band and then its two banks along
-the row. For the same reason (design review R21):
+the row. For the same reason (Gila-TPG design review, item R21):
 
 - the top's scan chain runs in rows inside four zones whose edges are the
   bank columns' sides: up the band, down the west column, up the east
   column, down the spine and strips;
 - after global placement, table access cells and the table request and
   return cells of every bank row are moved into the band, and crossbar
-  cells into the band, the exit channel and the spine;
+  cells into the band, the exit channel and the spine
+  (``flow/gila_tpg/confine.tcl``);
 - soft placement blockages cover the 60 um strip between the east column
   and the spine beside each bank, so that no band or spine logic is placed
-  there;
+  there (``flow/gila_tpg/strip_blockages.tcl``);
 - each read clock gate is cloned before the tree is built, one copy for the
-  read registers north of the bank's middle and one for those south of it,
-  and after the tree each copy is moved to the nearby tree net that brings
-  its registers closest to the core's mean clock arrival.
+  read registers north of the bank's middle and one for those south of it
+  (section Clock tree).
 
-The crossbar was first built 22 bits wide and loaded once per crossing. Its
-16,791 cells, 704 source bits, 704 outputs and 160 map bits did not fit the
-band and the exit channel: the first global route of run ``place-04``
-overflowed by 89,508 gcell edges, mostly in the exit channel east of the band
-and over the macros next to it, and fences and an array placement of the
-crossbar in the band did worse (about 97,000 to 118,000, run record
-``place-03``). The crossbar is now 11 bits wide and carries the two halves of
-each payload in the two cycles of a crossing, which halves the crossbar and
-every bus after the read registers (specification, section Pipeline).
+After global placement ``flow/gila_tpg/crossbar_registers.tcl`` moves each
+of the 352 crossbar output registers and its zeroing gate onto the slice
+cell that drives them, so that their wire to the strips falls in the cycles
+after E4 (Gila-TPG design review, item R17).
 
 Partition array
 ~~~~~~~~~~~~~~~
 
 A partition is 650 x 480 um. The specification's 150,000 um2 of cells at 52%
-utilization needs 288,000 um2 of core, and the partition's core (its die less
-5.5 um on each side) is 298,900 um2. The synthesis at ``EF_THRESHOLDS`` = 6 gave
-157,000 um2, 52.5% (run record ``ef-sweep`` of the partition).
+utilization needs 288,000 um2 of core, and the partition's core is
+298,922 um2 (run ``tower_pair-signoff-06``). The synthesis at
+``EF_THRESHOLDS`` = 6 gave 157,000 um2, 52.5% of that core (run record
+``ef-sweep`` of the partition).
 
 ``u_pair2`` and ``u_pair3`` form the south row (y 200 to 680) and ``u_pair0``
 and ``u_pair1`` the north row (y 720 to 1200), with ``u_pair0`` and
 ``u_pair2`` against the spine. The macro placement script reads the side of
 the partition's LEF that holds its signal pins and orients each row so that
-those pins face its strip: the abstract has them on its south edge, so the
+those pins face its strip. The abstract has them on its south edge, so the
 south row is ``R0`` and the north row ``MX``. The east column stands flush
 with the core's east edge, so the channel between the columns is 39.94 um and
-the one between the rows 40 um. Both are plain: they have no rows, so no
+the one between the rows 40 um. Both are plain. They have no rows, so no
 cell, tap or filler can be put in them, and they carry a hard placement
 blockage as well.
 
-Keep-outs and blockages
-~~~~~~~~~~~~~~~~~~~~~~~
+Keep-outs, blockages and padding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Rows are cut 8 um around every macro, which leaves pin access around the
 banks and partitions and keeps cells off the banks' supply rings. The 60 um
 channels between bank rows 0 and 1 and rows 2 and 3 carry soft placement
-blockages, which keep the global placer from packing logic into them. Repair
-and legalization may still put cells there. The exit channel, the band,
-the spine, the strips and the west margin are open.
+blockages outside the band, which keep the global placer from packing logic
+into them. Repair and legalization may still put cells there. The exit
+channel, the band, the spine, the strips and the west margin are open.
 
-Global placement pads every cell by two sites on each side
-(``CELL_PAD_IN_SITES_GLOBAL_PLACEMENT``), which spreads the crossbar.
-After global placement ``flow/gila_tpg/read_registers.tcl`` moves the read
+Before global placement ``flow/gila_tpg/read_registers.tcl`` puts the read
 registers of each bank into the rows just outside its keep-out, each at the
 x of the dout pin that it samples, filling the rows outward from the bank
-edge, and detailed placement legalizes them there.
+edge. They stay firm through global placement, so that the entry and half
+selection behind them is placed beside them, and detailed placement
+legalizes them.
+
+Global placement pads every cell by two sites on each side
+(``CELL_PAD_IN_SITES_GLOBAL_PLACEMENT``), which spreads the crossbar and
+lowered the first global route's overflow from 54,334 to 47,257 gcell edges
+(run record ``place-03``). Every legalization keeps one site free on each
+side of every cell (``CELL_PAD_IN_SITES_DETAIL_PLACEMENT`` = 1, also in the
+repair steps), and ``conb_1`` keeps its own one site on each side. The
+placement scripts move cells where the placer had not put them (860
+crossbar cells onto the edges of their regions, the 352 output registers
+and their zeroing gates onto their slices, the 1,024 read registers beside
+their pins), and with no padding the legalizer packed them edge to edge.
+On the repaired global route of run ``gila_tpg-route-12b``, one site of
+padding lowered the detailed router's violations after iteration 0 from
+111,612 to 78,614 and raised the global overflow from 220 to 457 gcell
+edges (trial ``pad-02``). Its effect on timing and on a finished route is
+not measured.
+
+Clock tree
+----------
+
+``flow/gila_tpg/pre_cts.tcl`` takes the banks' clock pins off the clock net
+and clones each read clock gate, so that one copy clocks the registers north
+of its bank's middle and the other those south of it. A single gate's tree
+straddled its bank, and 581 register clock pins were over the
+specification's 150 ps at the typical corner (run record ``route-04``).
+
+After the tree is built, ``flow/gila_tpg/post_cts.tcl`` does the following
+in order:
+
+- It buffers every clock wire longer than 600 um (``repair_clock_nets``).
+  One net under the read clock gates ran 4 mm with nine ``clkbuf_16``
+  loads, at 1.57 ns of slew at the slow corner against the 1.0 ns limit.
+  In a trial on the clock tree of run ``gila_tpg-route-12b`` the command
+  buffered 17 nets with 42 cells and left no clock pin over 1.0 ns (run
+  record ``route-12``).
+- It moves each read clock gate to the tree net within 400 um that arrives
+  earlier by its registers' excess over the core registers' mean arrival,
+  because on a leaf its registers came a gate and a subtree late (Gila-TPG
+  design review, item R23).
+- It hangs each bank's clock pins on the net of its read clock gate through
+  a ``clkbuf_16`` and up to eight ``clkdlybuf4s15_1`` delay cells, until
+  they are no earlier than the latest read register at the slow corner, and
+  warns (``FLW-0831``) for a bank that is still clocked before them.
+- It takes out every delay buffer that the tree builder strung in front of
+  the AXI clock gate, which leaves the gate on its leaf like a core
+  register. Read with both corners loaded, the AXI registers' latency mixes
+  the corners. A removal judged on that reading (5.8 ns) left 15 of the
+  buffers and the registers at 8.33 ns with the slow corner alone (run
+  record ``place-06``).
+- It holds ``scan_en`` and ``test_mode`` at 0 and repairs setup and hold
+  with both corners loaded (Timing constraints, section Top level gila_tpg,
+  Exceptions).
+
+On the tree of run ``gila_tpg-route-12`` the read registers' mean clock
+arrivals lie from 0.10 ns before to 0.19 ns after the core's mean, and the
+latest read register of a bank 0.14 to 0.71 ns after it, at the slow corner
+with placement parasitics (run record ``route-12``). On the global route of
+run ``gila_tpg-route-12b`` every bank is still clocked after its read
+registers at both corners (``scripts/sram_read_window.sh clock``), but
+bank 5 by 1.27 ns at the slow corner, because its delay cells are set after
+the tree and the repairs that follow moved its read registers earlier.
+Sign-off's 500 ps for registers on port paths is not measured on either
+tree.
+
+Timing repair and routing
+-------------------------
+
+The stages after the clock tree repair timing with one corner and one mode
+loaded at a time (``flow/gila_tpg/repair.sh``), in place of the flow's
+repair with both corners loaded, where the AXI clock's latency mixes the
+corners and the scan links into the AXI registers read about 5 ns short of
+hold (run record ``cts-01``). Each step legalizes with the padding above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Database
+     - Steps, in order
+     - Hold margin (ns)
+   * - ``gila_tpg-hold``
+     - clock tree, placement parasitics
+     - hold at slow and fast, each in ``func`` and ``shift``
+     - 0.1
+   * - ``gila_tpg-grt``
+     - global route, its parasitics, an incremental global route after
+       each step
+     - setup, slew and capacitance at slow in ``func`` (slew margin 50%,
+       capacitance margin 20%), then hold at slow and fast, each in
+       ``func`` and ``shift``
+     - 0.05
+
+The flow's own repair after global routing is skipped
+(``SKIP_INCREMENTAL_REPAIR`` = 1). On run ``gila_tpg-route-12`` the hold
+stage left +0.100 ns of hold at both corners and modes and +0.336 ns of
+setup, with placement parasitics (run record ``route-12``). The repair on
+the global route of run ``gila_tpg-route-12b``, made before every
+legalization was padded, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Before (ns)
+     - After (ns)
+   * - setup, slew and capacitance, slow, ``func``
+     - setup -0.716 (TNS -5.39), 936 slew and 139 capacitance misses
+     - setup +0.054, 29 slew misses, all but six on clock nets
+   * - hold, slow, ``func``
+     - -1.166
+     - +0.054
+   * - hold, slow, ``shift``
+     - +0.054
+     - +0.054
+   * - hold, fast, ``func``
+     - -0.315
+     - -0.019 (one endpoint, ``RSZ-0064``)
+   * - hold, fast, ``shift``
+     - -0.043
+     - +0.050
+
+Global routing (``flow/gila_tpg/global_route.tcl``) runs 30 rip-up
+iterations and may finish with overflow (``-allow_congestion``). The
+flow's incremental global route after power recovery gets the same flag,
+because without it a congested route stopped there (``GRT-0116``, run record
+``route-01``). Clock nets route without the tree's non-default rules,
+because with overflow left the router drops them one net at a time and
+starts its rip-up iterations again after each (run records ``place-06`` and
+``route-11``). The antenna repair after global routing is skipped, because
+it inserted 1,581 diodes and then stopped in its own incremental route
+(``GRT-0232``, run record ``route-12``).
+
+Detailed routing ends after iteration 14 (``DETAILED_ROUTE_END_ITERATION``
+= 14 in ``flow/gila_tpg/gila_tpg.mk``) and skips the antenna repair after
+it (``SKIP_ANTENNA_REPAIR_POST_DRT`` = 1). The router has not reached zero
+violations on the top, 13 iterations took 2 h 41 min and ended at 1,454
+violations (run record ``route-10``), and the antenna repair would run it
+again from its first iteration. Antennas are therefore not repaired in the flow, and sign-off
+counts them. On the repaired global route of run ``gila_tpg-route-12b``
+the detailed router stood at 111,612 violations after iteration 0, 17,936
+after iteration 6 (63 minutes) and 5,976 after iteration 10, the last
+figure recorded. The router's report after iteration 5 put half of them in
+the exit channel east of the band and most of the rest in the strips and in
+the band beside the exit channel, ``met1`` and ``met2`` shorts and spacing
+among the cells (run record ``route-12``).
+
+Timing repair on the routed database (``make gila_tpg-eco``,
+``flow/gila_tpg/eco.sh``) is outside the chain to the final stage. It copies
+every signal wire before each extraction and puts the copy back afterwards,
+because the extraction rewrites wires that the detailed router then reads
+as diagonals (``DRT-1010``, run record ``eco-02``), and it counts antennas
+without repairing them. It has run on a change of six cells only.
 
 Pins
 ----
@@ -301,11 +471,20 @@ Power grid
 standard-cell rows get ``met1`` rails. Vertical ``met4`` straps (1.6 um wide,
 27.14 um pitch) and horizontal ``met5`` straps (1.6 um, 27.2 um pitch) cover
 the core, and both layers are pins where the straps end on the outline, so
-the chip's core ring feeds the grid on every side, the notch's inner edges
-included. Over each bank and partition the ``met4`` straps stop at the 8 um
-keep-out and only ``met5`` crosses. Macro grids join ``met5`` to the banks'
-``vccd1`` and ``vssd1`` ring sides and to the partitions' ``met4`` supply
-straps. The grid's static drop has not been analysed yet.
+the chip's core ring feeds the grid on the outer edges. The straps stop
+short of the notch's edges (``met5`` by 1.6 um on its west edge, ``met4`` by
+0.3 um on its south edge, routed database of run ``gila_tpg-route-10``), so
+the notch's edges carry no supply pin. Over each bank and partition the
+``met4`` straps stop at the 8 um keep-out and only ``met5`` crosses. Macro
+grids join ``met5`` to the banks' ``vccd1`` and ``vssd1`` ring sides and to
+the partitions' ``met4`` supply straps.
+
+The static IR drop over both levels is 0.055% on ``VDD`` (partition 0.008%,
+top 0.047%) and 0.054% on ``VSS``, against 3% per rail (run
+``gila_tpg-signoff-03``, ``scripts/check_targets.tcl``). Sign-off takes
+every ``met5`` pin shape of the top as an ideal source along its whole
+length, so the figure leaves out the drop along a strap from the chip's
+ring.
 
 Floorplan check
 ---------------
@@ -316,7 +495,9 @@ following does not hold. ``make check-floorplan`` runs it on the partition
 after global placement (``3_3_place_gp.odb``, where its chain is stitched)
 and on the top after detailed placement (``3_place.odb``), because global
 placement alone leaves cells overlapping keep-outs and channels until they
-are legalized.
+are legalized. CI runs the partition's check on every landing. The top's
+check was last recorded as passing on the placed database of run
+``gila_tpg-place-02``, and no later result of it is recorded.
 
 .. list-table::
    :header-rows: 1

@@ -1,10 +1,12 @@
 Gila-TPG interface
 ==================
 
-This document gives what is seen at the ports and registers of ``gila_tpg``
-and of its partition ``tower_pair``. Timing of the data flow, the arithmetic
-and the latencies are in the Gila-TPG specification, sections Pipeline, Tower
-arithmetic and Latency.
+``gila_tpg`` takes four 64-bit links and sends eight primitives a crossing on
+one 64-bit output, both on ``clk``, and is configured through a 32-bit
+AXI4-Lite slave on ``aclk``. Each of its four ``tower_pair`` partitions takes
+eight slot payloads and returns the primitives of two towers. The data
+flow's timing, the arithmetic and the latencies are given in the Gila-TPG
+specification, sections Pipeline, Tower arithmetic and Latency.
 
 Top-level ports
 ---------------

@@ -11,12 +11,12 @@ eight table banks, the crossbar, the AXI4-Lite register block and the output
 stage. Four instances of the hardened partition ``tower_pair`` (``u_pair0`` to
 ``u_pair3``) each process two towers.
 
-The ports and registers are specified in the interface description. This
-document gives the data flow, the arithmetic, the clocking, the floorplan and
-the budgets from which the implementation is derived.
+Ports and registers are specified in the Gila-TPG interface description.
 
-The RTL is frozen at commit ``2a81f4e``. A later change to ``rtl/`` needs a
-reason from a report, a review or a failing test, named in its commit.
+The RTL was frozen at commit ``2a81f4e``. It has changed since only in the
+table read return (Gila-TPG design review, item R22, commit ``b97c450``).
+Any further change to the RTL needs a reason from a report, a review or a
+failing test, named in its commit.
 
 Clocks and crossings
 --------------------
@@ -156,10 +156,11 @@ by ``clk``. Read data settles after the falling edge and is valid until just
 after the next rising edge.
 
 Sign-off times the banks on the kit's typical view with a 10% derate, early
-and late. The project's slow view, characterized from the macro's netlist
-(``scripts/sram_slow_view.tcl``), misses the read path by 0.374 ns on bank 6
-port 1 (clock-tree database of run ``gila_tpg-cts-01``), while the derated
-typical view passes it. Every figure of the read path is therefore an
+and late. On the project's slow view, characterized from the macro's
+netlist (``scripts/sram_slow_view.tcl``), the read path misses on port 1 of
+banks 1, 3 and 5, worst by 0.693 ns on bank 5, while the derated typical
+view passes it by 3.59 ns (global route of run ``gila_tpg-route-12b``,
+placement parasitics). Every figure of the read path is therefore an
 estimate, and the miss is a known weakness, listed as the open item
 ``sram-read-window``.
 
@@ -329,11 +330,10 @@ The compression of E to ET is piecewise linear with truncation:
    * - 9344 and above
      - 255
 
-``EF_THRESHOLDS`` is a parameter of ``tower_pair`` with a range of 2 to 6. It
-was set from the first syntheses to bring the partition nearest 14,000 cells,
-which six thresholds do (13,056 cells synthesized and 13,785 placed, run
-record ``ef-sweep`` of the partition), so its default is 6. The instances take
-the default value.
+``EF_THRESHOLDS`` is a parameter of ``tower_pair`` with a range of 2 to 6.
+Its default of 6 brings the partition nearest 14,000 cells (13,056
+synthesized and 13,785 placed, run record ``ef-sweep`` of the partition),
+and every instance takes the default.
 
 Latency
 -------
@@ -444,17 +444,18 @@ pins. The channels between bank rows are 60 um, except the 300 um exit
 channel between rows 1 and 2.
 
 Link *L* enters on the west edge at row *L*. Its input register and CRC check
-sit in the west margin beside its two banks. The band holds the AXI
-block at its south end under the AXI pins and the crossbar in its middle,
-beside the exit channel. The 352 source wires (32 sources of 11 bits) run
+sit in the west margin beside its two banks. The band holds the AXI block at
+its south end under the AXI pins. The crossbar stands where the band meets
+the exit channel, in the band, in the exit channel east of it and in the
+spine at the channel's end. The 352 source wires (32 sources of 11 bits) run
 from the read logic beside the banks to the crossbar. The table read word
 comes back down the band one bank row at a time. Each row's request
 register also holds whether the request's bank is in its row and which of
 the row's two banks it is, and the row passes that bank's word or the word
-from the row above, so 32 table read wires pass between rows. All 352 crossbar
-outputs leave through the exit channel to the spine, which turns 176 bits
-north and 176 south into the strips. The output register sits at the spine's north end, at
-the corner of the notch.
+from the row above, so 32 table read wires pass between rows. All 352
+crossbar outputs leave through the exit channel to the spine, which turns
+176 bits north and 176 south into the strips. The output register sits at
+the spine's north end, at the corner of the notch.
 
 The partitions are 650 um wide and 480 um tall with 40 um plain channels
 between them. Their payload and primitive pins lie on one long edge.
@@ -466,22 +467,27 @@ AXI4-Lite, the resets, ``bx_phase``, the test controls and scan are on the
 south edge below the band, and ``clk`` on the south edge below the spine.
 
 Partitions route on met1 to met4 and carry met4 straps. The top routes on
-met1 to met5, with met4 and met5 straps that cross the banks and the
-partitions and join their met4 pins. The grid is fed at the strap ends on
-the outline, on every side.
+met1 to met5 and carries met4 and met5 straps. Only the met5 straps pass
+over the banks and the partitions, where they join the banks' met4 ring
+sides and the partitions' met4 straps. The grid is fed at the strap ends on
+the outer edges of the outline. The straps stop short of the notch's edges,
+which carry no supply pin.
 
-The clock enters below the spine. Each bank's clock pin is balanced with its
-read registers, which are clocked no later than the bank, because the macro
-holds its read data only until just after its next rising edge. The bank's
-clock pins are therefore left off the tree while it is built and are then
-driven from the tree's leaf that feeds the bank's read clock gates, through
-a buffer and as many delay cells as bring them level with or just after the
-latest read register at the slow corner. The read registers stand in the
-rows just outside the bank's keep-out, each at the x of the dout pin it
-samples. The partitions' clock pins are balanced, with the partition's own
-insertion delay from its timing view, against the slot registers in the
-strips. The registers behind the AXI clock gate are balanced against the
-core registers' mean arrival.
+The clock enters below the spine. The read registers stand in the rows just
+outside each bank's keep-out, each at the x of the dout pin it samples, and
+are clocked no later than their bank, because the macro holds its read data
+only until just after its next rising edge. Each read clock gate has one
+copy for the registers north of its bank's middle and one for those south
+of it. After the tree is built, each copy is moved to the nearby tree net
+that brings its registers closest to the core registers' mean arrival,
+because registers on port paths must lie within 500 ps of that mean. The
+bank's clock pins are left off the tree while it is built. They are then
+driven from the tree net of one of the bank's read clock gates, through a
+buffer and as many delay cells as bring them level with or just after the
+latest read register at the slow corner. The partitions' clock pins are
+balanced, with the partition's own insertion delay from its timing view,
+against the slot registers in the strips. The AXI clock gate stands on a
+leaf of the tree like a core register, with no delay buffer ahead of it.
 
 Budgets
 -------
@@ -502,10 +508,9 @@ that corner, so a stage holds about eight such levels and its wire.
      - one cycle, up to 1.8 mm of wire
    * - bank read data to read register (falling edge to E2)
      - 6.24 - 0.58 (read at typical, derated 10%) - 0.81, about 4.8 ns for
-       wire; an estimate, because the macro has a typical view only. The
-       macro's netlist, simulated at the slow corner, reads in 2.9 to 4.6 ns
-       (``scripts/sram_slow_view.tcl``), which leaves no time for wire on
-       port 1
+       wire. This is an estimate, because the macro has a typical view
+       only, and on the slow view characterized from its netlist the path
+       misses on port 1 (section Table banks)
    * - read register through the crossbar (E3 to E4, E4 to E5)
      - one cycle for the entry and half selection, up to about 1 mm of wire,
        three mux levels and a fanout of 32
@@ -530,10 +535,13 @@ that corner, so a stage holds about eight such levels and its wire.
    * - band cut below the crossbar
      - about 420 nets (176 source wires of rows 0 and 1, 160 map bits, the
        table write bus and the 32 wires of the table read return) against
-       about 650 vertical tracks
+       about 860 vertical tracks after the straps and the global router's
+       10% derating (Top-level floorplan, section Band, exit channel and
+       strips)
    * - exit channel
      - about 500 nets (352 slot wires and the source and table read wires
-       of banks 3 and 5) against about 1,100 horizontal tracks
+       of banks 3 and 5) against about 1,270 horizontal tracks after the
+       straps and the derating
    * - strips
      - about 350 nets at the spine end (176 slot wires, 66 primitive wires,
        the configuration buses and test signals) against about 620

@@ -5,7 +5,8 @@ The design is verified by a self-checking top-level testbench written from
 the Gila-TPG specification and interface description, by two extra benches,
 and by a reference model in Python whose generated cases one run of the
 testbench replays. The sign-off command runs the benches on the RTL, with
-coverage and mutants, at both levels.
+coverage and mutants, and on the synthesized and final netlists, at both
+levels.
 
 Testbench
 ---------
@@ -50,7 +51,7 @@ completes while the logic behind the port is in reset.
    * - ``config_writes``
      - map, table and configuration writes while running and while masked,
        the unmasking gap, and a configuration rewrite right after the mask
-       is set (design review R15)
+       is set (Gila-TPG design review, item R15)
    * - ``pulses``
      - isolated pulses, equal neighbours, plateaus, the compression
        breakpoints, the TDC window edges and the fraction thresholds at
@@ -61,8 +62,8 @@ completes while the logic behind the port is in reset.
 
 The extra bench ``tb/tower_pair_tb.sv`` drives one partition with random
 data on its slot inputs in the cycles between loads, which the top never
-does. The extra bench ``tb/gila_tpg_mode_tb.sv`` checks the reset bypass in
-test mode and LAST_BX after a core reset.
+does (three seeds). The extra bench ``tb/gila_tpg_mode_tb.sv`` checks the
+reset bypass in test mode (two seeds) and LAST_BX after a core reset.
 
 Latency figure
 --------------
@@ -72,8 +73,9 @@ derived. For each pulse of the ``route`` run it finds the crossing whose
 primitive carries the pulse and counts the core cycles from link word 0 of
 the pulse's crossing on the pins to ``tp_data`` word 0 of that primitive. It
 subtracts 13 cycles, which the specification fixes (one from the pins to
-E0, 11 in the partition and one to the output register), and requires the result to be seven
-for every source and slot. In every run so far all 1,024 routes gave seven.
+E0, 11 in the partition and one to the output register), and requires the
+result to be seven for every source and slot. On the RTL of commit
+``b97c450`` all 1,024 routes gave seven (run ``rtl_return``).
 
 Reference model
 ---------------
@@ -87,62 +89,54 @@ from the specification and checks that the committed cases are current.
 Continuous integration
 ----------------------
 
-``make ci`` runs the checks of every landing and ends with one count line.
-The top's synthesis needs timing views and a LEF of the partition. In CI it
-reads early views, written from the partition's clock-tree database one
-corner a session (``make tower_pair-early_abstract``, into
-``build/tower_pair/early_abstract``), and the partition is not routed. The
-top's early sign-off check reads the same views. The full flow and ``make
-signoff`` read the views of the routed partition. The synthesis stage's
-stamp covers the views it read, and the top is synthesized again when they
-change.
+``make ci`` (``scripts/ci.sh``) runs the checks of every landing and ends
+with one count line. The top's synthesis needs timing views and a LEF of the
+partition. In CI it reads early views, written from the partition's
+clock-tree database with one corner loaded at a time (``make
+tower_pair-early_abstract``, into ``build/tower_pair/early_abstract``), and
+the partition is not routed. The top's early sign-off check reads the same
+views. The full flow and ``make signoff`` read the views of the routed
+partition. The synthesis stage's stamp covers the views it read, and the top
+is synthesized again when they change.
 
-The times below come from two runs of ``.ci/run`` in a clean clone with an
-empty home folder and three threads. Both gave "ci: 9 passed, 0 failed".
-The first is commit ``024b3a0``, which routes the partition for the views,
-and the second is the same commit with the early views.
+The step times below come from ``.ci/run`` in a clean clone of commit
+``024b3a0`` with the early views, an empty home folder and three threads,
+which gave "ci: 9 passed, 0 failed". With the views of the routed partition
+the same run took 2,755 s, 1,185 s of it in the partition's detailed route,
+which is why CI reads the early views. CI has not been timed on a later
+commit.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - Routed views (s)
-     - Early views (s)
+     - Time (s)
    * - ``model-tests`` and ``lock``
      - 1
-     - 1
    * - ``tower_pair-function``
-     - 205
      - 230
    * - ``gila_tpg-function``
-     - 963
      - 1,017
    * - ``tower_pair-global-place``
-     - 116
      - 153
    * - ``tower_pair-early`` and ``tower_pair-floorplan``
-     - 21
      - 27
    * - ``gila_tpg-synth``
-     - 1,426
      - 210
    * - ``gila_tpg-early``
-     - 23
      - 24
    * - Total
-     - 2,755
      - 1,662
 
-With routed views, ``gila_tpg-synth`` spends 1,185 s in the partition's
-detailed route. The benches with coverage and mutants take most of the
-remaining time.
+The benches with coverage and mutants take most of the time.
 
 Sign-off results
 ----------------
 
-The figures below come from ``signoff run signoff/NAME.toml --only
-lock,design,bench,coverage,mutants`` as ``make ci`` runs it, in a clean
-clone of commit ``742ef5f``.
+The top's function checks come from ``signoff run signoff/gila_tpg.toml
+--only lock,design,bench,coverage,mutants`` on the RTL of commit
+``b97c450`` (run ``rtl_return``), and the partition's from its whole
+sign-off run ``tower_pair-signoff-06``.
 
 .. list-table::
    :header-rows: 1
@@ -152,80 +146,109 @@ clone of commit ``742ef5f``.
      - Coverage
      - Mutants
      - Survivors
-   * - ``gila_tpg``
+   * - ``gila_tpg`` (run ``rtl_return``)
      - 8 runs and 3 extra runs pass
-     - pass, 100% of lines and 98.2% of branches
+     - pass, 100% of lines and 99.55% of branches
      - pass
      - 15, 100, 101, 106, 107, 109
-   * - ``tower_pair`` (tested through the top bench and its own)
+   * - ``tower_pair``, tested through the top bench and its own (run
+       ``tower_pair-signoff-06``)
      - pass
-     - pass
+     - pass, 100% of lines and of branches
      - pass
      - none
 
-The top's figures come from the same command on commit ``55d0cae``, which
-has the half-width crossbar. Its six survivors were judged to change
-nothing at the pins under any stimulus that the specification allows.
-Mutants 15 and 107 change the crossbar's valid bit only in the cycles after
-E6 and E4, in which ``bx_q`` is high and the slot register does not read
-it. Mutants 101 and 106 hold the partition's input and output registers
-loading every cycle, which the top cannot show because its slot registers
-load once per crossing; the partition bench catches them at its own level.
-Mutants 100 and 109 remove an enable in the aligner's valid pipeline that
-is redundant while ``bx_phase`` alternates.
+The top's six survivors are judged to change nothing at the pins under any
+stimulus that the specification allows. Mutants 15 and 107 change the crossbar's valid
+bit only in the cycles after E6 and E4, in which ``bx_q`` is high and the
+slot register does not read it. Mutants 101 and 106 hold the partition's
+input and output registers loading every cycle, which the top cannot show
+because its slot registers load once per crossing, and the partition bench
+catches them at its own level. Mutants 100 and 109 remove an enable in the
+aligner's valid pipeline that is redundant while ``bx_phase`` alternates.
 
-The whole sign-off run of the routed partition (``signoff run
-signoff/tower_pair.toml --record``, commit ``c13da69``) gave SIGNOFF PASS
-with 27 checks, the gate-level simulation of the benches among them. The
-top's whole run is recorded in the README with its open items.
+The partition is signed off. Its whole run (``signoff run
+signoff/tower_pair.toml --record``, run ``tower_pair-signoff-06``, commit
+``6fc19a3``) gave SIGNOFF PASS with 28 checks, the gate-level simulation of
+the benches among them, with +0.072 ns of setup and +0.077 ns of hold. The
+top is not signed off. Its last whole run, ``gila_tpg-signoff-03`` on the
+GDS of run ``gila_tpg-route-10``, gave SIGNOFF FAIL with 23 checks passed,
+and routing, antenna, drc, lvs, slack, clocks and electrical failed (run
+record ``signoff-03``). Each miss stands in ``signoff/pending`` with its
+figure.
 
 Project checks
 --------------
 
-The checks below cover what sign-off does not. Each was seen to fail on a
-bad input, given in the table.
+The checks below cover what sign-off does not. ``make signoff``
+(``scripts/signoff.sh``) rebuilds both levels from an empty build folder and
+runs sign-off and every one of them, and it has not been run end to end.
+Each check but the SRAM clock check was seen to fail on the input given in
+the table.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - What it does
-     - Result
+     - Last result
      - Seen to fail on
    * - ``scripts/scan_shift.sh``
      - Shifts a pseudo-random pattern through each chain in Icarus with the
-       kit's cell models (flops delayed 1 ns, other cells zero delay), the
-       partition alone and the top flat with its four partitions, and
-       compares each chain's length with its count of scan flops
-     - all six chains pass on the routed partition and the placed top of
-       commit ``8240517`` (2,277 and 4,479 flops), 8 minutes
+       kit's cell models (flops switch 1 ns after their clock, other cells
+       have no delay), the partition alone and the top flat with its four
+       partitions, and compares each chain's length with its count of scan
+       flops
+     - all six chains pass on the final netlists of run
+       ``gila_tpg-route-10`` (4,015 and 2,277 flops, 476 s, run record
+       ``signoff-02``); not run on the partition of
+       ``tower_pair-signoff-06`` or on a later top
      - a cut, swapped or inverted link, an open ``SCD``, a missing netlist
    * - ``scripts/four_state.sh``
      - Starts both levels from all-X in Icarus, releases each reset after
        its minimum length, and requires every control output and the
        primitives to be known for 200 cycles and through a register write
        and two reads
-     - pass, about 10 s
+     - all six runs pass, two of the partition and four of the top (run
+       record ``signoff-03``)
      - a removed reset of ``s_axi_bvalid`` or of the partition's
        ``tp_valid``
    * - ``scripts/flat_timing.sh``
      - Times the top with the four partitions as their own netlists and
-       SPEF, one ``sta`` session per mode and corner, and compares the
+       SPEF, one ``sta`` run for each mode and corner, and compares the
        boundary with the partition's timing views
-     - the routed partition alone reads +0.363 ns setup and +0.067 ns hold
-       with sign-off's parasitics; the top is recorded in the README
+     - fails on the final netlists of run ``gila_tpg-route-10`` with
+       sign-off's parasitics, as the top does: setup -1.376 ns at slow (203
+       endpoints), hold -0.974 ns at slow and -0.328 ns at fast (run record
+       ``signoff-03``); not run on a later top
      - a missing cell, an unannotated net, a missing SPEF, negative slack
    * - ``scripts/check_targets.tcl``
      - Holds the plain channels between the partitions to 40 um and the two
        levels' static drop to 3% per rail, and reports the partition's
-       starting utilization (52.5%) and the cells as placed
-     - recorded in the README
+       starting utilization and the cells as placed
+     - passes on run ``gila_tpg-signoff-03``: drop 0.055% (``VDD``) and
+       0.054% (``VSS``), channels 39.94 and 40.00 um, 80,867 cells at all
+       levels (1.09 of the estimate of 74,000)
      - a moved partition, a missing bank, a drop over 3%
    * - ``scripts/check_floorplan.tcl``
-     - Holds the placed databases to the floorplan and scan targets of the
-       floorplan description
-     - passes on both levels in CI
-     - a flipped bank, a moved partition
+     - Holds the placed databases to the targets of the Top-level
+       floorplan, section Floorplan check
+     - passes on the partition in CI; on the top last recorded as passing
+       on run ``gila_tpg-place-02``
+     - a flipped bank, a moved partition (run record ``place-01``)
+   * - ``scripts/sram_read_window.sh read``
+     - Times every bank port's read path at the slow corner on a slow view
+       characterized from the kit's netlist in ngspice and on the derated
+       typical view
+     - fails on the global route of run ``gila_tpg-route-12b`` (placement
+       parasitics): port 1 of banks 1, 3 and 5 miss on the estimated view,
+       worst -0.693 ns on bank 5, and the typical view passes by +3.59 ns
+     - the design itself, on the estimated view
+   * - ``scripts/sram_read_window.sh clock``
+     - Compares each bank's clock-pin arrival with its latest read
+       register, slow and fast corner each loaded alone
+     - passes on the global route of run ``gila_tpg-route-12b``
+     - not recorded
 
 The four-state run has every reset asserted together or ``axi_rst_n``
 first. When ``axi_rst_n`` falls 7 or 8 core cycles after ``rst_n``,
@@ -233,5 +256,12 @@ first. When ``axi_rst_n`` falls 7 or 8 core cycles after ``rst_n``,
 release, because the core reset waits for the AXI slave to be idle, which
 is unknown until ``axi_rst_n`` acts. From any two-state start the reset
 completes as specified. This is a limit of the four-state run, listed here
-as a weakness. The scan shift simulation proves connectivity and the shift
-controls, not shift timing, and does not simulate capture.
+as a weakness. The run simulates a copy of the kit's SRAM model that
+declares its memory before the first use and prints nothing at each
+access, because Icarus 13 rejects the original, and behaves as the original
+otherwise.
+
+The scan shift simulation proves connectivity and the shift controls, not
+shift timing, and does not simulate capture. No chain passes through the
+banks, which it simulates as a stand-in with unknown read data, so the
+result also shows that shifting does not depend on them.
