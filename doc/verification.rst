@@ -183,8 +183,7 @@ Project checks
 The checks below cover what sign-off does not. ``make signoff``
 (``scripts/signoff.sh``) rebuilds both levels from an empty build folder and
 runs sign-off and every one of them, and it has not been run end to end.
-Each check but the SRAM clock check was seen to fail on the input given in
-the table.
+Each check was seen to fail on the input given in the table.
 
 .. list-table::
    :header-rows: 1
@@ -248,7 +247,10 @@ the table.
      - Compares each bank's clock-pin arrival with its latest read
        register, slow and fast corner each loaded alone
      - passes on the global route of run ``gila_tpg-route-12b``
-     - not recorded
+     - the clock-tree database of run ``gila_tpg-route-13`` with bank 3's
+       clock pins moved ahead of its five delay cells: bank 3 clocked 1.581
+       ns (slow) and 0.567 ns (fast) before its latest read register, two
+       failures, exit status 1
 
 The four-state run has every reset asserted together or ``axi_rst_n``
 first. When ``axi_rst_n`` falls 7 or 8 core cycles after ``rst_n``,
