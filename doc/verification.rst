@@ -167,6 +167,28 @@ because its slot registers load once per crossing, and the partition bench
 catches them at its own level. Mutants 100 and 109 remove an enable in the
 aligner's valid pipeline that is redundant while ``bx_phase`` alternates.
 
+At the release bars only the design's own bench counts, which for the
+partition is the top's bench, and there mutant 92 of the partition
+survives (run ``tower_pair-release-01``): it shifts ``slot_error`` into
+``error_history`` in the cycles where ``load[0]`` is low instead of the
+cycle where it is high. It changes nothing at the top's pins. The slot
+register loads ``slot_error`` only at the E6 edge, so the flag holds over a
+crossing's ``slot_valid`` cycle and the cycle after it; the crossbar sends
+the flag for every crossing that is not valid, so from within three cycles
+of a core reset until the first crossing ``slot_error`` is 1, and both
+versions hold 1111 at the first ``slot_valid``; after it the mutant shifts
+the same held flag one cycle later, and ``window_error``, the only reader,
+loads one cycle after that, so it reads the same history in every cycle.
+This argument is from the RTL and is not a proof. The partition's own bench
+kills the mutant: its test ``error_window`` (``+test=error_window``) drives
+the flag in the ``slot_valid`` cycle only and its inverse in the next, and
+resets the partition in mid-traffic with ``slot_error`` low before the
+first crossing, both of which the partition's interface allows. It passes
+on the RTL and gives 44 failures on a copy with the mutation made by hand,
+and with it sign-off's mutant check catches mutant 92 by that test
+(``signoff run signoff/tower_pair.toml --only bench,coverage,mutants`` on
+the proposed configuration, run ``xmut92``).
+
 The partition is signed off. Its whole run (``signoff run
 signoff/tower_pair.toml --record``, run ``tower_pair-signoff-06``, commit
 ``6fc19a3``) gave SIGNOFF PASS with 28 checks, the gate-level simulation of

@@ -63,7 +63,7 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 [[extra_bench]]
 top = "tower_pair_tb"
 files = ["tb/gila_tpg_bench_pkg.sv", "tb/tower_pair_tb.sv"]
-plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3", "+test=error_window"]
 
 [[allow]]
 what = "constant_output"

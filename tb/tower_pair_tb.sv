@@ -14,6 +14,7 @@ module tower_pair_tb;
     localparam int EXPECT_HIGH   = 1;
     localparam int EXPECT_EITHER = 2;
 
+    string test_name = "random";
     int  seed = 1;
     int  run_cycles = 4000;
     real period_ns = 12.475;
@@ -129,6 +130,8 @@ module tower_pair_tb;
     int checked_peaks = 0;
     int checked_reads = 0;
     int resets_done = 0;
+    int flagged_crossings = 0;
+    int zeroed_peaks = 0;
 
     function automatic bit window_has_error(int crossing);
         for (int j = crossing - 1; j <= crossing + 2; j++) begin
@@ -161,6 +164,8 @@ module tower_pair_tb;
         if (crossing >= first_crossing) kind = EXPECT_HIGH;
         else kind = EXPECT_EITHER;
         if (window_has_error(crossing)) begin
+            if (test_name == "error_window" && crossing >= 1 && pair_primitives(crossing) != 32'h0)
+                zeroed_peaks++;
             value = 32'h0;
             care = 1'b1;
         end else begin
@@ -255,6 +260,91 @@ module tower_pair_tb;
         return data[175:0];
     endfunction
 
+    // error window test
+    // tower t is pulsed in every crossing n with n mod 3 = t, so it peaks at
+    // exactly those crossings and every error window covers peaks of both towers
+    localparam int WINDOW_RELEASE      = 10;
+    localparam int WINDOW_FIRST_VALID  = 14;
+    localparam int WINDOW_FIRST_COUNT  = 64;
+    localparam int WINDOW_RESET        = WINDOW_FIRST_VALID + 2 * WINDOW_FIRST_COUNT;
+    localparam int WINDOW_RESET_LENGTH = 12;
+    localparam int WINDOW_SECOND_VALID = WINDOW_RESET + WINDOW_RESET_LENGTH + 5;
+    localparam int WINDOW_SECOND_COUNT = 80;
+    localparam int WINDOW_HELD_COUNT   = 96;
+    localparam int WINDOW_CYCLES       = WINDOW_SECOND_VALID + 2 * WINDOW_SECOND_COUNT + 16;
+
+    logic [175:0] window_held_data = '0;
+    bit           window_held_error = 1'b0;
+    bit           window_held = 1'b1;
+
+    function automatic bit window_flagged(int crossing);
+        case (crossing)
+            12, 22, 32, 40, 41, 48, 52, 56, 61: return 1'b1;
+            72, 82, 86:                         return 1'b1;
+            102, 112, 122, 130, 131, 136:       return 1'b1;
+            default:                            return 1'b0;
+        endcase
+    endfunction
+
+    function automatic logic [175:0] pulse_slots(int crossing);
+        logic [175:0] data;
+        int           charge;
+        for (int t = 0; t < 2; t++) begin
+            for (int d = 0; d < 4; d++) begin
+                charge = crossing % 3 == t ? 120 + 40 * d + 3 * (crossing % 32) : 0;
+                data[22*(4*t + d) +: 22] = {6'((11 * crossing + 17 * d + 23 * t) % 64),
+                                            6'((5 * crossing + 9 * d) % 64), 10'(charge)};
+            end
+        end
+        return data;
+    endfunction
+
+    // up to crossing WINDOW_HELD_COUNT slot_error holds each crossing's flag
+    // for both of its cycles, as the slot register drives it, and later
+    // crossings carry the flag only in the slot_valid cycle, its inverse after
+    function automatic void drive_error_window(int cycle);
+        int  crossing;
+        bit  second;
+        bit  valid_now;
+
+        second = cycle >= WINDOW_RESET;
+        rst_n = !(cycle < WINDOW_RELEASE || (second && cycle < WINDOW_RESET + WINDOW_RESET_LENGTH));
+        if (cycle == WINDOW_RESET) resets_done++;
+
+        if (second) begin
+            crossing = WINDOW_FIRST_COUNT + (cycle - WINDOW_SECOND_VALID) / 2;
+            valid_now = cycle >= WINDOW_SECOND_VALID && (cycle - WINDOW_SECOND_VALID) % 2 == 0
+                        && crossing < WINDOW_FIRST_COUNT + WINDOW_SECOND_COUNT;
+        end else begin
+            crossing = (cycle - WINDOW_FIRST_VALID) / 2;
+            valid_now = cycle >= WINDOW_FIRST_VALID && (cycle - WINDOW_FIRST_VALID) % 2 == 0;
+        end
+
+        if (valid_now) begin
+            slot_valid = 1'b1;
+            slot_data = pulse_slots(crossing);
+            slot_error = window_flagged(crossing);
+            if (slot_error) flagged_crossings++;
+            window_held_data = slot_data;
+            window_held_error = slot_error;
+            window_held = crossing < WINDOW_HELD_COUNT;
+        end else begin
+            slot_valid = 1'b0;
+
+            // reset and the idle cycles after it carry slot_error low
+            if (!rst_n || (second ? cycle < WINDOW_SECOND_VALID : cycle < WINDOW_FIRST_VALID)) begin
+                slot_data = random_bits();
+                slot_error = 1'b0;
+            end else if (window_held) begin
+                slot_data = window_held_data;
+                slot_error = window_held_error;
+            end else begin
+                slot_data = random_bits();
+                slot_error = !window_held_error;
+            end
+        end
+    endfunction
+
     // stimulus and checks, one pass per cycle
     initial begin
         int   cycle;
@@ -267,11 +357,18 @@ module tower_pair_tb;
         bit   in_reset;
         logic [3:0] read_address;
 
+        void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
+        if (test_name == "error_window") run_cycles = WINDOW_CYCLES;
         void'($value$plusargs("cycles=%d", run_cycles));
         rng.state = 32'h6A09_E667 ^ (32'(seed) * 32'h9E37_79B9);
         if (rng.state == 0) rng.state = 1;
+        if (test_name != "random" && test_name != "error_window") begin
+            $display("BENCH FAIL (unknown test %s)", test_name);
+            $finish;
+        end
         $display("tower_pair bench, seed %0d, clock period %.3f ns", seed, period_ns);
+        if (test_name != "random") $display("test %s", test_name);
         default_configuration();
         for (int i = 0; i < RING; i++) begin
             crossing_error[i] = 1'b1;
@@ -306,6 +403,16 @@ module tower_pair_tb;
             end
             cycle = edge_index;
             if (cycle >= run_cycles) break;
+
+            // configuration reads only, every register
+            if (test_name == "error_window") begin
+                drive_error_window(cycle);
+                read_address = 4'(rng.below(16));
+                cfg_addr = read_address;
+                cfg_wdata = rng.next();
+                cfg_we = 1'b0;
+                continue;
+            end
 
             // reset, at any phase of a crossing
             if (reset_left == 0 && cycle >= next_reset) begin
@@ -356,6 +463,10 @@ module tower_pair_tb;
 
         $display("primitives checked %0d, nonzero %0d, register reads %0d, resets %0d, cycles %0d",
                  checked_primitives, checked_peaks, checked_reads, resets_done, cycle);
+        if (test_name == "error_window") begin
+            $display("flagged crossings %0d, peaks zeroed by an error window %0d", flagged_crossings, zeroed_peaks);
+            if (zeroed_peaks == 0) fail("no peak fell inside an error window");
+        end
         if (checked_peaks == 0) fail("no nonzero primitive was checked");
         if (resets_done == 0) fail("no reset during traffic");
         if (error_count == 0) $display("BENCH PASS");
