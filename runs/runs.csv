@@ -43,4 +43,5 @@ tower_pair-signoff-04,tower_pair,final with port budgets from the routed top (SI
 tower_pair-signoff-05,tower_pair,final with setup repaired 0.1 ns past the SDC (SIGNOFF FAIL; slack only),-0.044,,,0,0,,70e667b
 tower_pair-signoff-06,tower_pair,final with read-path legs of 3.9 and 4.9 ns (SIGNOFF PASS; 28 passed),0.072,0.000,0.077,0,0,189297,6fc19a3
 gila_tpg-route-12,gila_tpg,global route with the table read return and balanced read clocks; antenna repair after it stopped (GRT-0232),0.336,,0.100,217,,,76ebfac
-gila_tpg-route-12b,gila_tpg,detailed routing of the 220-edge global route (17936 violations after iteration 6; still routing),0.054,0.000,-0.019,220,17936,,9e622a3
+gila_tpg-route-12b,gila_tpg,detailed routing of the 220-edge global route (5976 violations after iteration 10; stopped in iteration 11 by the end of a working day),0.054,0.000,-0.019,220,5976,,9e622a3
+gila_tpg-pad-02,gila_tpg,trial: route-12b's repaired global route legalized again with one site of padding (78614 violations after detailed-routing iteration 0; stopped in iteration 1),,,,457,78614,,584accb

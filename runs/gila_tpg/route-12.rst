@@ -137,8 +137,11 @@ spine (820). They are ``met1`` shorts (6,957), ``met1`` spacing (2,914),
 nearly clean, so what the detailed router meets is local: the pins of the
 crossbar's cells, of the slot registers in the strips and of the repair
 and hold buffers beside them, and the ``met1`` and ``met2`` wires among
-them. The run was still routing when this record was written, at 15,492,
-12,656, 10,503 and 5,976 violations after iterations 7 to 10.
+them. It went on to 15,492, 12,656, 10,503 and 5,976 violations after
+iterations 7 to 10 (about 10 minutes each, 14 for iteration 10), and was
+stopped in iteration 11, at 4,654 violations after 90% of it, 1 h 55 min
+into detailed routing. The router writes no database before its last
+iteration, so the run left none.
 
 Crossbar spread evenly beside the exit channel (trial)
 ------------------------------------------------------
