@@ -22,3 +22,12 @@ bars add the check ``goals`` (the outline's 312,000 um2), which passes.
 The mutant survivor 92 inverts the load condition of ``error_history``.
 The check passes with it, and until a test tells the inverted load from the
 right one it is listed as a weakness of the partition's bench.
+
+Again with the test ``error_window`` (tower_pair-release-02)
+------------------------------------------------------------
+
+The same run at commit ``7467422``, whose partition bench adds the test
+``error_window`` to the sign-off configuration, ended the same way:
+``SIGNOFF PASS tower_pair: 29 passed``, with survivor 92 still listed at
+the release bars, where only the top's bench counts (Verification,
+section on mutants: the mutant changes nothing at the top's pins).
