@@ -29,5 +29,5 @@ Again with the test ``error_window`` (tower_pair-release-02)
 The same run at commit ``7467422``, whose partition bench adds the test
 ``error_window`` to the sign-off configuration, ended the same way:
 ``SIGNOFF PASS tower_pair: 29 passed``, with survivor 92 still listed at
-the release bars, where only the top's bench counts (Verification,
-section on mutants: the mutant changes nothing at the top's pins).
+the release bars, where only the top's bench counts (Gila-TPG verification, section Sign-off results: the mutant changes
+nothing at the top's pins).
