@@ -15,11 +15,11 @@ form the primitives. The partition is signed off; the top is not.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| sign-off of the partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks, with port budgets from the routed top's arrivals and views written per corner with sign-off's extraction | `tower_pair-signoff-06` (6fc19a3) |
+| sign-off of the partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks, with port budgets from the routed top's arrivals and views written per corner with sign-off's extraction; the release bars pass too (29 checks, the outline goal among them) | `tower_pair-signoff-06` (6fc19a3), `tower_pair-release-02` (7467422) |
 | core clock, slow corner, partition | 12.475 ns | +0.072 ns setup, +0.077 ns hold at sign-off on the routed layout | same |
 | partition outline | 312,000 um2 | 650 x 480 um, 312,000 um2 | same |
 | core clock, slow corner, top | 12.475 ns | after repair on the global route, one corner and mode a session: setup +0.054 ns, hold +0.054 ns (slow) and -0.019 ns on one endpoint (fast), global-route parasitics | `gila_tpg-route-12b` (9e622a3) |
-| top routing | no overflow, no DRC | 220 overflowed gcell edges after 30 rip-up iterations; detailed routing not clean: 111,612 violations after iteration 0 and 17,936 after iteration 6 (63 minutes), still routing when this was written | `gila_tpg-route-12b` |
+| top routing | no overflow, no DRC | not clean: run `gila_tpg-route-13` (one site of padding in every legalization) overflows by 170 gcell edges and its detailed routing had 116,656 violations after iteration 0 and 14,079 after iteration 9; run `gila_tpg-route-12b` reached 5,976 after iteration 10 and was stopped without a database | `gila_tpg-route-13` (fe449ae) |
 | top GDS and sign-off | SIGNOFF PASS | not signed off; the last whole run (SIGNOFF FAIL, 23 checks pass) was on the GDS of a 13-iteration route with 1,454 violations | `gila_tpg-signoff-03` (2d5d1c9) |
 | top outline | 7,447,500 um2 | the L in its 3376 x 2206 um bounding box | floorplan |
 | bank access latency | 7 core cycles on every route | 7 on all 1,024 source-to-slot routes, RTL | bench run `route` of `rtl_return` (b97c450) |
@@ -52,14 +52,12 @@ channel added 18% of wire and overflowed by 7,532 gcell edges against 240
 one bank row at a time (design review R22), and each read clock gate is
 moved up the tree so that its registers meet the core's mean clock arrival
 (R23). Setup, slew and hold are repaired on the global route, one corner
-and mode a session. The global route of run `route-12b` overflows by 220
-gcell edges, and its detailed routing came down from 111,612 violations
-after iteration 0 to 17,936 after iteration 6, against 9,760 for run
-`route-09`, mostly `met1` and `met2` shorts among the crossbar's cells and
-in the strips; it was still routing when this was written. The
-flow's antenna repair after global routing stops in its own incremental
-route (GRT-0232, run record `route-12`), so antennas are repaired after
-detailed routing.
+and mode a session. Detailed routing has not reached zero violations on the
+top: run `route-12b` stood at 5,976 after iteration 10 and was stopped
+without a database, and run `route-13`, built with one site of padding in
+every legalization (trial `pad-02`), is routing to its iteration 14, with
+the antenna repair held back until the route is clean (run records
+`route-12` and `route-13`).
 
 The routed database can be repaired by the ECO stage (`make gila_tpg-eco`):
 the detailed router's refusal of its own wires (DRT-1010) came from the
