@@ -345,6 +345,22 @@ the tree and the repairs that follow moved its read registers earlier.
 Sign-off's 500 ps for registers on port paths is not measured on either
 tree.
 
+The repair on the global route therefore starts by trimming each bank's
+chain again (``flow/gila_tpg/bank_trim.tcl``), one corner a session. At the
+slow corner it takes out the last delay cell, or makes it a ``clkbuf_2``,
+while the bank stays 0.1 ns behind its latest read register; at either
+corner it puts up to three ``clkbuf_2`` ahead of the driver of a bank that
+is less than 0.1 ns (slow) or 0.05 ns (fast) behind. On the global route of
+run ``gila_tpg-route-13`` this took out or made faster eight cells, added
+two at each corner, and brought bank 3's clock pins from 8.78 to 7.27 ns
+at the slow corner; the read paths that miss on the estimated slow view
+fell from 13 to 10 (worst bank 3 port 1 from -1.521 to -0.087 ns, bank 5
+port 1 unchanged at -1.741 ns), and bank 4, 0.028 ns before its latest read
+register at the fast corner without the trim, came 0.107 ns after it. This
+ran in a scratch folder on that database (``repair.sh route`` with its
+databases redirected), not in a routed run; the release database of
+``gila_tpg-route-13`` was built without it.
+
 Timing repair and routing
 -------------------------
 
@@ -368,9 +384,9 @@ hold (run record ``cts-01``). Each step legalizes with the padding above.
    * - ``gila_tpg-grt``
      - global route, its parasitics, an incremental global route after
        each step
-     - setup, slew and capacitance at slow in ``func`` (slew margin 50%,
-       capacitance margin 20%), then hold at slow and fast, each in
-       ``func`` and ``shift``
+     - bank clock trim at slow, then at fast; setup, slew and capacitance
+       at slow in ``func`` (slew margin 50%, capacitance margin 20%), then
+       hold at slow and fast, each in ``func`` and ``shift``
      - 0.05
 
 The flow's own repair after global routing is skipped

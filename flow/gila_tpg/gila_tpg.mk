@@ -30,13 +30,13 @@ gila_tpg_global_place_inputs := \
 gila_tpg_place_inputs := flow/common/padding.tcl
 gila_tpg_cts_inputs := flow/common/padding.tcl flow/gila_tpg/regions.tcl flow/gila_tpg/pre_cts.tcl flow/gila_tpg/post_cts.tcl
 gila_tpg_route_after := grt
-gila_tpg_route_inputs := flow/gila_tpg/gila_tpg.mk
+gila_tpg_route_inputs := flow/gila_tpg/route.mk
 gila_tpg_final_inputs :=
 gila_tpg_final_after := route
 
 # timing repair after the clock tree and on the global route, one corner
 # and mode a session
-gila_tpg_repair_inputs := flow/gila_tpg/repair.sh flow/gila_tpg/repair.tcl flow/common/padding.tcl constraints/gila_tpg/func.sdc constraints/gila_tpg/shift.sdc constraints/gila_tpg/clocks.sdc constraints/gila_tpg/interface.sdc
+gila_tpg_repair_inputs := flow/gila_tpg/repair.sh flow/gila_tpg/repair.tcl flow/gila_tpg/bank_trim.tcl flow/common/padding.tcl constraints/gila_tpg/func.sdc constraints/gila_tpg/shift.sdc constraints/gila_tpg/clocks.sdc constraints/gila_tpg/interface.sdc
 
 .PHONY: gila_tpg-hold gila_tpg-grt
 gila_tpg-hold: gila_tpg-cts
@@ -55,14 +55,7 @@ gila_tpg-eco: gila_tpg-route
 gila_tpg_abstract_stage := final
 gila_tpg_abstract_source := 6_final
 
-# Detailed routing ends after 14 iterations, so that a routed database and
-# its sign-off fit one working session. The router has not reached zero
-# violations on the top in 13 iterations (2 h 54 min in run record
-# route-09), and the antenna repair after it would rerun it from the first
-# iteration, so antennas are left to sign-off's count until the route is
-# clean.
-gila_tpg-route: export DETAILED_ROUTE_END_ITERATION := 14
-gila_tpg-route: export SKIP_ANTENNA_REPAIR_POST_DRT := 1
+include flow/gila_tpg/route.mk
 
 $(eval $(call level_rules,gila_tpg))
 

@@ -21,10 +21,11 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# Antennas are repaired after detailed routing. The repair after global
-# routing inserted 1,581 diodes and then stopped in its own incremental route
-# after 30 minutes (GRT-0232, routing congestion too high, run record
-# route-12).
+# No antenna repair here. The repair after global routing inserted 1,581
+# diodes and then stopped in its own incremental route after 38 minutes
+# (GRT-0232, routing congestion too high, run record route-12). The repair
+# after detailed routing is held back too (flow/gila_tpg/route.mk), so the
+# top's antennas stand unrepaired until its route is clean.
 set ::env(SKIP_ANTENNA_REPAIR) 1
 
 # The flow's incremental global route after power recovery runs without

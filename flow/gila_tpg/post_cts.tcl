@@ -23,7 +23,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # buffers spread over the die, and one of its nets ran 4 mm with nine
 # clkbuf_16 loads: 1.57 ns of slew at the slow corner against the 1.0 ns
 # limit, 21 clock pins over it. Buffering clock wires longer than 600 um
-# cleared every clock pin in a trial on the clock tree of run route-12.
+# cleared every clock pin in a trial on the clock tree of run route-12b.
 repair_clock_nets -max_wire_length 600
 estimate_parasitics -placement
 

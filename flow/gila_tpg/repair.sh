@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # Timing repair sessions of the top (repair.tcl), one corner and mode each.
 #   repair.sh hold   hold after the clock tree, 4_1_cts.odb to 4_cts.odb
-#   repair.sh route  setup, slew and capacitance, then hold, on the global
-#                    route, 5_1_1_grt.odb to 5_1_grt.odb
+#   repair.sh route  bank clock trim (bank_trim.tcl), setup, slew and
+#                    capacitance, then hold, on the global route,
+#                    5_1_1_grt.odb to 5_1_grt.odb
 # REPAIR_WORK names another folder for the databases.
 set -euo pipefail
 
@@ -21,7 +22,7 @@ case $stage in
         input=$work/5_1_1_grt.odb
         output=$work/5_1_grt.odb
         [ -f "$work/5_1_grt.odb" ] && mv "$work/5_1_grt.odb" "$input"
-        sessions="setup:slow:func hold:slow:func hold:slow:shift hold:fast:func hold:fast:shift"
+        sessions="bank:slow:func bank:fast:func setup:slow:func hold:slow:func hold:slow:shift hold:fast:func hold:fast:shift"
         margin=0.05 ;;
     *)
         echo "repair: unknown stage $stage" >&2

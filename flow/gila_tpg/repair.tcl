@@ -41,6 +41,9 @@ if {$routed} {
 }
 
 switch $::env(REPAIR_STEP) {
+  bank {
+    source [file join [file dirname [info script]] bank_trim.tcl]
+  }
   setup {
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
     parasitics
