@@ -345,21 +345,21 @@ the tree and the repairs that follow moved its read registers earlier.
 Sign-off's 500 ps for registers on port paths is not measured on either
 tree.
 
-The repair on the global route therefore starts by trimming each bank's
-chain again (``flow/gila_tpg/bank_trim.tcl``), one corner a session. At the
-slow corner it takes out the last delay cell, or makes it a ``clkbuf_2``,
-while the bank stays 0.1 ns behind its latest read register; at either
-corner it puts up to three ``clkbuf_2`` ahead of the driver of a bank that
-is less than 0.1 ns (slow) or 0.05 ns (fast) behind. On the global route of
-run ``gila_tpg-route-13`` this took out or made faster eight cells, added
-two at each corner, and brought bank 3's clock pins from 8.78 to 7.27 ns
-at the slow corner; the read paths that miss on the estimated slow view
-fell from 13 to 10 (worst bank 3 port 1 from -1.521 to -0.087 ns, bank 5
-port 1 unchanged at -1.741 ns), and bank 4, 0.028 ns before its latest read
-register at the fast corner without the trim, came 0.107 ns after it. This
-ran in a scratch folder on that database (``repair.sh route`` with its
-databases redirected), not in a routed run; the release database of
-``gila_tpg-route-13`` was built without it.
+The repair on the global route therefore starts by setting each bank's
+chain again (``flow/gila_tpg/bank_trim.tcl``), one corner a session. Each
+port is held to the 64 registers that its ``dout`` pins reach, against its
+own clock pin (``flow/gila_tpg/bank_clock.tcl``, shared with the clock-tree
+stage). At the slow corner the last delay cell is taken out, or made a
+``clkbuf_2``, while the bank stays 0.3 ns behind; at either corner up to
+three ``clkbuf_2`` go ahead of the driver of a bank less than 0.3 ns (slow)
+or 0.15 ns (fast) behind, and the order is checked again after the
+incremental route. The margins cover the parasitic estimates, which
+disagreed by more than 0.3 ns on bank 2. On the global route of run
+``gila_tpg-route-13`` the trim brought the banks from 0.26 to 1.40 ns to
+0.31 to 0.49 ns behind at slow, and the read ports that miss on the
+estimated slow view from 13 to 11 (run record ``trim-01``, a trial in a
+scratch folder). The database of ``gila_tpg-route-13`` was built without
+the trim.
 
 Timing repair and routing
 -------------------------

@@ -1,64 +1,70 @@
 # bank clock trim
-# The clock-tree stage hangs each bank behind a chain of delay cells until it
-# is no earlier than its latest read register at the slow corner. The
-# repairs after the tree move the read registers' clocks: on the global
-# route of run gila_tpg-route-12b bank 5 was left 1.27 ns behind its latest
-# read register at the slow corner, time that the read path loses, and on
-# that of run gila_tpg-route-13 bank 4 came 0.028 ns before its latest one
-# at the fast corner. At the slow corner the last delay cell of a chain is
-# taken out, or made a faster cell, while the bank stays 0.1 ns behind every
-# read register of its own. At either corner a bank that is not that far
-# behind (0.05 ns at the fast corner) gets a clkbuf_2 ahead of its driver,
-# up to three.
+# The repairs after the tree move the read registers' clocks, so each
+# bank's delay chain is set again here: shortened at the slow corner while
+# the bank stays 0.3 ns behind its read registers, and padded with clkbuf_2
+# cells at either corner where it is less than 0.3 ns (slow) or 0.15 ns
+# (fast) behind. The margins cover the estimates: on one database the
+# global route's parasitics put bank 2 0.275 ns behind at slow and the
+# placement's 0.057 ns before.
+source [file join [file dirname [info script]] bank_clock.tcl]
+
 set trim_remove [expr {$::env(CORNERS) eq "slow"}]
-set trim_margin [expr {$trim_remove ? 0.1 : 0.05}]
+set trim_margin [expr {$trim_remove ? 0.3 : 0.15}]
+set trim_fast_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
+set block [ord::get_db_block]
 
 proc trim_arrival { pin } {
   return [get_property [get_pins $pin] arrival_max_rise]
 }
 
-proc trim_latest_register { bank } {
-  set latest 0.0
-  foreach pin [get_pins -of_objects [get_cells -hierarchical "u_read$bank/*"] -filter "name == CLK"] {
-    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+# the delay cell that drives the bank's clock driver, if it is one
+proc trim_last_stage { bank driver } {
+  set net [[$driver findITerm A] getNet]
+  set source [$net getFirstOutput]
+  if {$source eq "NULL"} {
+    return NULL
   }
-  return $latest
+  set stage [$source getInst]
+  if {![string match "bank${bank}_clk_delay*" [$stage getName]]} {
+    return NULL
+  }
+  return $stage
 }
 
-set block [ord::get_db_block]
-set trim_fast_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
 set trimmed 0
 set added 0
 for {set bank 0} {$bank < 8} {incr bank} {
   set driver [$block findInst "bank${bank}_clk_driver"]
   if {$driver eq "NULL"} {
-    utl::error FLW 840 "bank $bank has no clock driver"
+    utl::error FLW 843 "bank $bank has no clock driver"
   }
-  set stages 0
-  while {[$block findInst "bank${bank}_clk_delay[expr {$stages + 1}]"] ne "NULL"} {
-    incr stages
-  }
-  set latest [trim_latest_register $bank]
-  set bank_arrival [trim_arrival "u_bank$bank/u_sram/clk0"]
-  set first_arrival $bank_arrival
-  set before $stages
+  set behind [bank_behind $bank]
+  set first $behind
+  set removed 0
+  set swapped 0
 
   # trim
-  while {$trim_remove && $stages > 0} {
-    set stage [$block findInst "bank${bank}_clk_delay$stages"]
-    set stage_delay [expr {[trim_arrival "bank${bank}_clk_delay$stages/X"] - [trim_arrival "bank${bank}_clk_delay$stages/A"]}]
-    if {$bank_arrival - $stage_delay < $latest + $trim_margin} {
+  while {$trim_remove} {
+    set stage [trim_last_stage $bank $driver]
+    if {$stage eq "NULL"} {
+      break
+    }
+    set name [$stage getName]
+    set stage_delay [expr {[trim_arrival $name/X] - [trim_arrival $name/A]}]
+    if {$behind - $stage_delay < $trim_margin} {
       # a faster last cell where a whole one is too much
       set master [$stage getMaster]
-      $stage swapMaster $trim_fast_master
-      parasitics
-      set faster [trim_arrival "u_bank$bank/u_sram/clk0"]
-      if {$faster < [trim_latest_register $bank] + $trim_margin} {
-        $stage swapMaster $master
+      if {$master ne $trim_fast_master && [$stage swapMaster $trim_fast_master]} {
         parasitics
-      } else {
-        set bank_arrival $faster
-        incr trimmed
+        set faster [bank_behind $bank]
+        if {$faster < $trim_margin} {
+          $stage swapMaster $master
+          parasitics
+        } else {
+          set behind $faster
+          set swapped 1
+          incr trimmed
+        }
       }
       break
     }
@@ -68,18 +74,20 @@ for {set bank 0} {$bank < 8} {incr bank} {
     odb::dbInst_destroy $stage
     odb::dbNet_destroy $output
     [$driver findITerm A] connect $input
-    incr stages -1
+    incr removed
     incr trimmed
     parasitics
-    set latest [trim_latest_register $bank]
-    set bank_arrival [trim_arrival "u_bank$bank/u_sram/clk0"]
+    set behind [bank_behind $bank]
   }
 
   # pad
   set pads 0
-  while {$bank_arrival < $latest + $trim_margin && $pads < 3} {
-    incr pads
-    set name "bank${bank}_clk_pad_$::env(CORNERS)_$pads"
+  while {$behind < $trim_margin && $pads < 3} {
+    set index 1
+    while {[$block findInst "bank${bank}_clk_pad$index"] ne "NULL"} {
+      incr index
+    }
+    set name "bank${bank}_clk_pad$index"
     set pad [odb::dbInst_create $block $trim_fast_master $name]
     set pad_net [odb::dbNet_create $block "${name}_net"]
     $pad_net setSigType CLOCK
@@ -90,15 +98,29 @@ for {set bank 0} {$bank < 8} {incr bank} {
     [$pad findITerm A] connect $input
     [$pad findITerm X] connect $pad_net
     [$driver findITerm A] connect $pad_net
+    incr pads
     incr added
     parasitics
-    set latest [trim_latest_register $bank]
-    set bank_arrival [trim_arrival "u_bank$bank/u_sram/clk0"]
+    set behind [bank_behind $bank]
   }
-  puts [format "bank trim %s: bank %d from %d to %d delay cells and %d added, clock pins from %.3f to %.3f ns, latest read register at %.3f ns" \
-    $::env(CORNERS) $bank $before $stages $pads $first_arrival $bank_arrival $latest]
-  if {$bank_arrival < $latest} {
-    utl::error FLW 841 "bank $bank is clocked before its read registers"
+  puts [format "bank trim %s: bank %d, %d delay cells taken out, %d made faster, %d clkbuf_2 added, clock pins %.3f ns behind the read registers, %.3f before" \
+    $::env(CORNERS) $bank $removed $swapped $pads $behind $first]
+  if {$behind < 0.0} {
+    utl::error FLW 844 "bank $bank is clocked [format %.3f [expr {-$behind}]] ns before a read register"
+  }
+  if {$behind < $trim_margin} {
+    utl::warn FLW 845 "bank $bank is only [format %.3f $behind] ns behind its read registers after three clkbuf_2"
   }
 }
 puts "bank trim $::env(CORNERS): $trimmed delay cells taken out or made faster, $added added"
+
+# order again after legalization and the incremental route
+proc bank_trim_check {} {
+  for {set bank 0} {$bank < 8} {incr bank} {
+    set behind [bank_behind $bank]
+    puts [format "bank trim %s: bank %d after routing, %.3f ns behind the read registers" $::env(CORNERS) $bank $behind]
+    if {$behind < 0.0} {
+      utl::error FLW 846 "bank $bank is clocked [format %.3f [expr {-$behind}]] ns before a read register after the incremental route"
+    }
+  }
+}

@@ -28,7 +28,7 @@ gila_tpg_global_place_inputs := \
   flow/common/scan.tcl \
   flow/common/checks.tcl
 gila_tpg_place_inputs := flow/common/padding.tcl
-gila_tpg_cts_inputs := flow/common/padding.tcl flow/gila_tpg/regions.tcl flow/gila_tpg/pre_cts.tcl flow/gila_tpg/post_cts.tcl
+gila_tpg_cts_inputs := flow/common/padding.tcl flow/gila_tpg/regions.tcl flow/gila_tpg/pre_cts.tcl flow/gila_tpg/post_cts.tcl flow/gila_tpg/bank_clock.tcl
 gila_tpg_route_after := grt
 gila_tpg_route_inputs := flow/gila_tpg/route.mk
 gila_tpg_final_inputs :=
@@ -36,7 +36,7 @@ gila_tpg_final_after := route
 
 # timing repair after the clock tree and on the global route, one corner
 # and mode a session
-gila_tpg_repair_inputs := flow/gila_tpg/repair.sh flow/gila_tpg/repair.tcl flow/gila_tpg/bank_trim.tcl flow/common/padding.tcl constraints/gila_tpg/func.sdc constraints/gila_tpg/shift.sdc constraints/gila_tpg/clocks.sdc constraints/gila_tpg/interface.sdc
+gila_tpg_repair_inputs := flow/gila_tpg/repair.sh flow/gila_tpg/repair.tcl flow/gila_tpg/bank_trim.tcl flow/gila_tpg/bank_clock.tcl flow/common/padding.tcl constraints/gila_tpg/func.sdc constraints/gila_tpg/shift.sdc constraints/gila_tpg/clocks.sdc constraints/gila_tpg/interface.sdc
 
 .PHONY: gila_tpg-hold gila_tpg-grt
 gila_tpg-hold: gila_tpg-cts

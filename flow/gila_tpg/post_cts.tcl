@@ -138,13 +138,7 @@ set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s15_1]
 set driver_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set clock_net [[$block findBTerm clk] getNet]
 
-proc latest_read_register { bank } {
-  set latest 0.0
-  foreach pin [get_pins -of_objects [get_cells -hierarchical "u_read$bank/*"] -filter "name == CLK"] {
-    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
-  }
-  return $latest
-}
+source [file join [file dirname [info script]] bank_clock.tcl]
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $bank_master} {
@@ -172,9 +166,8 @@ foreach inst [$block getInsts] {
   set stages 0
   while {1} {
     estimate_parasitics -placement
-    set bank_arrival [get_property [get_pins "u_bank$bank/u_sram/clk0"] arrival_max_rise]
-    set register_arrival [latest_read_register $bank]
-    if {$bank_arrival >= $register_arrival || $stages == 8} {
+    set behind [bank_behind $bank]
+    if {$behind >= 0.0 || $stages == 8} {
       break
     }
     incr stages
@@ -189,9 +182,9 @@ foreach inst [$block getInsts] {
     [$stage findITerm X] connect $stage_net
     set leaf $stage_net
   }
-  puts [format "bank %d: %d delay cells, clock pins at %.3f ns, latest read register at %.3f ns" \
-    $bank $stages $bank_arrival $register_arrival]
-  if {$bank_arrival < $register_arrival} {
+  puts [format "bank %d: %d delay cells, clock pins %.3f ns behind the read registers" \
+    $bank $stages $behind]
+  if {$behind < 0.0} {
     utl::warn FLW 831 "bank $bank is clocked before its read registers"
   }
 }

@@ -4,12 +4,19 @@
 #   repair.sh route  bank clock trim (bank_trim.tcl), setup, slew and
 #                    capacitance, then hold, on the global route,
 #                    5_1_1_grt.odb to 5_1_grt.odb
-# REPAIR_WORK names another folder for the databases.
+# REPAIR_WORK names another folder for the databases, logs and reports.
 set -euo pipefail
 
 source flow/common/orfs.sh
 results=$PWD/build/gila_tpg/results
 work=${REPAIR_WORK:-$results}
+logs=$PWD/build/gila_tpg/logs
+reports=$PWD/build/gila_tpg/reports
+if [ -n "${REPAIR_WORK:-}" ]; then
+    logs=$work/logs
+    reports=$work/reports
+    mkdir -p "$logs" "$reports"
+fi
 stage=$1
 
 case $stage in
@@ -47,6 +54,8 @@ for session in $sessions; do
         HOLD_MARGIN=$margin \
         RUN_SCRIPT="$PWD/flow/gila_tpg/repair.tcl" \
         RUN_LOG_NAME_STEM="repair_${stage}_${step}_${corner}_$mode" \
+        LOG_DIR="$logs" \
+        REPORTS_DIR="$reports" \
         run
     if [ ! -f "$session_output" ]; then
         echo "repair: the $step $corner $mode session wrote no database" >&2

@@ -60,5 +60,8 @@ if {$routed} {
   global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(REPAIR_STEP)_$::env(CORNERS)_$::env(REPAIR_MODE).rpt
 }
 parasitics
+if {$::env(REPAIR_STEP) eq "bank"} {
+  bank_trim_check
+}
 report_state after
 write_db $::env(REPAIR_OUTPUT)
