@@ -4,7 +4,7 @@ Gila-TPG design review
 The plan was reviewed twice against the requirements by working concrete
 cases through it (R1 to R10 in the first review, R11 to R14 in the second, R15 found while
 the RTL was written, R16 and R20 found by the first global routes of the top, R17 to R19 in
-the review of the fix of R16, and R21 to R24 found by the top's routes and
+the review of the fix of R16, and R21 to R25 found by the top's routes and
 sign-off runs),
 and every fault found is listed below with the fix that the Gila-TPG
 specification now carries and the test or run that covers it.
@@ -326,3 +326,22 @@ specification now carries and the test or run that covers it.
        crossbar stays compact. The item stays open until a route of the top
        is clean.
      - the top's global routes of run record ``route-11``
+   * - R25
+     - The repairs after the tree move the read registers' clocks, and each
+       bank's delay chain stayed as the tree stage set it: on the repaired
+       global route of run ``gila_tpg-route-13`` the banks stood 0.26 to
+       1.40 ns behind their read registers at slow, time that the read
+       path loses. The chain was judged on ``clk0`` against every register
+       of the bank's read module, so a port could come before its own read
+       registers: a first trim left ``clk1`` of bank 3 0.087 ns before
+       ``read_a[63]``.
+     - medium
+     - The repair on the global route sets each chain again, one corner a
+       session, holding each port to the 64 registers its ``dout`` pins
+       reach against its own clock pin, 0.3 ns behind at slow and 0.15 ns
+       at fast, and checks the order again after the incremental route
+       (Top-level floorplan, section Clock tree).
+     - trial ``trim-01`` (clock check passes with both parasitic estimates,
+       estimated-view read misses from 13 to 11 on that database) and
+       ``scripts/sram_read_window.sh clock`` on the routed layout, not yet
+       run on a route with the trim
