@@ -19,7 +19,7 @@ form the primitives. The partition is signed off; the top is not.
 | core clock, slow corner, partition | 12.475 ns | +0.072 ns setup, +0.077 ns hold at sign-off on the routed layout | same |
 | partition outline | 312,000 um2 | 650 x 480 um, 312,000 um2 | same |
 | core clock, slow corner, top | 12.475 ns | after repair on the global route, one corner and mode a session: setup +0.017 ns, hold +0.052 ns (slow) and +0.047 ns (fast), global-route parasitics; not yet measured on a routed database | `gila_tpg-route-13` (fe449ae) |
-| top routing | no overflow, no DRC | not clean: run `gila_tpg-route-13` (one site of padding in every legalization) overflows by 170 gcell edges, and its detailed routing fell from 116,656 violations after iteration 0 to 8,721 after iteration 10 (3 h 3 min at 11 threads) and ends after iteration 14 | `gila_tpg-route-13` (fe449ae) |
+| top routing | no overflow, no DRC | not clean: run `gila_tpg-route-13` (one site of padding in every legalization) overflows by 170 gcell edges, and its detailed routing fell from 116,656 violations after iteration 0 to 8,721 after iteration 10 (2 h 53 min at 11 threads) and ends after iteration 14 | `gila_tpg-route-13` (fe449ae) |
 | top GDS and sign-off | SIGNOFF PASS | not signed off; the last whole run (SIGNOFF FAIL, 23 checks pass) was on the GDS of a 13-iteration route with 1,454 violations | `gila_tpg-signoff-03` (2d5d1c9) |
 | top outline | 7,447,500 um2 | the L in its 3376 x 2206 um bounding box | floorplan |
 | bank access latency | 7 core cycles on every route | 7 on all 1,024 source-to-slot routes, RTL | bench run `route` of `rtl_return` (b97c450) |
