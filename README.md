@@ -64,7 +64,9 @@ gather in two places, the first rows of the exit channel above bank 3 and
 the output stage's cells under `u_pair2`'s `tp_data` pins, and the global
 route does not see them. Each bank's clock delay chain is now set again
 after the repairs on the global route (design review R25, trial `trim-01`),
-which route-13 was built without.
+which route-13 was built without; the committed flow with it runs from the
+clock tree through the repair on the global route and starts detailed
+routing where route-13 did (trial `route-14`).
 
 The routed database can be repaired by the ECO stage (`make gila_tpg-eco`):
 the detailed router's refusal of its own wires (DRT-1010) came from the
@@ -80,7 +82,9 @@ simulation (`scripts/four_state.sh`), flat timing across the hierarchy
 (`scripts/sram_read_window.sh`). Their last results on a top GDS are those
 of run `signoff-03` (route `route-10`): scan shift and the targets pass,
 flat timing fails with the top. `make signoff` has not yet been run end to
-end from an empty build folder. Every open item is listed in
+end from an empty build folder, and no release has been made: the only
+routed top databases are those of route-10, from before the table read
+return, and of route-13, still routing. Every open item is listed in
 `signoff/pending`.
 
 ## Tools
