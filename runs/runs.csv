@@ -47,4 +47,4 @@ gila_tpg-route-12b,gila_tpg,detailed routing of the 220-edge global route (5976 
 gila_tpg-pad-02,gila_tpg,trial: route-12b's repaired global route legalized again with one site of padding (78614 violations after detailed-routing iteration 0; stopped in iteration 1),,,,457,78614,,584accb
 gila_tpg-route-13,gila_tpg,detailed routing with one site of padding in every legalization (8721 violations after iteration 10; routing to iteration 14),0.048,0.000,0.047,170,8721,,fe449ae
 gila_tpg-trim-01,gila_tpg,trial: bank clock trim on route-13's global route before repair (clock check passes; read misses 13 to 11),0.023,0.000,0.047,,,,1df0e36
-gila_tpg-route-14,gila_tpg,trial: committed flow with the bank trim from the clock tree to two detailed-routing iterations (118323 violations after iteration 0),0.054,0.000,0.048,191,118323,,3a5a30a
+gila_tpg-route-14,gila_tpg,trial: committed flow with the bank trim from the clock tree to two detailed-routing iterations (118323 and 83233 violations after iterations 0 and 1),0.054,0.000,0.048,191,118323,,3a5a30a

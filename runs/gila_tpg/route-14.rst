@@ -39,9 +39,9 @@ and the repair with the bank trim run through.
    * - hold buffers
      - 481
      - 411
-   * - detailed-routing violations after iteration 0
-     - 116,656
-     - 118,323
+   * - detailed-routing violations after iterations 0 and 1
+     - 116,656 and 81,109
+     - 118,323 and 83,233
 
-The trim does not change the router's start. The trial was stopped after
-iteration 1.
+The trim does not change the router's start. The trial was stopped in
+iteration 2.
