@@ -106,11 +106,40 @@ iteration; other jobs ran on the remaining cores until about 10:40):
      - 8,721
      - 36.8
      - 5,976
+   * - 11
+     - 5,712
+     - 36.8
+     -
+   * - 12
+     - 4,111
+     - 42.0
+     -
+   * - 13
+     - 3,193
+     - 33.7
+     -
+   * - 14
+     - 3,005
+     - 32.2
+     -
 
 From iteration 9 on, most of each iteration ran on two to four cores while
 a few workers in the densest regions finished, so more threads would not
-have shortened it. The run was still routing iteration 11 when this record
-was written, and ends after iteration 14.
+have shortened it. Detailed routing ended after iteration 14 with 3,005
+violations, 5 h 18 min after it started (443% of a core on average):
+``met1`` shorts 1,526, ``met2`` shorts 768, ``met1`` spacing 356, ``met2``
+spacing 212, and 2,299 of them in the exit channel east of the band, the
+most at its east end beside bank 3's corner (479 in two 30 um tiles at x
+1,770 um), then in its first rows above bank 3 and at the band's corner
+where the exit channel meets bank row 2 (212 in one tile).
+
+The final stage then stopped in its report: the power-grid check found the
+supply pin of one cell, ``u_read1/_148_`` at (956.3, 67.7) um, not joined
+to ``VDD`` (``PSM-0039``, ``PSM-0069``), so the flow wrote the final
+database but no GDS. The GDS was merged from that database by the flow's
+``do-gds`` step, run by hand, for sign-off run ``gila_tpg-signoff-04``; the
+stage's stamp was not written, so the next ``make`` builds the final stage
+again.
 
 Padding did not carry over from the trial: legalized again on the repaired
 global route of ``route-12b`` it lowered iteration 0 from 111,612 to 78,614

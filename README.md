@@ -19,7 +19,7 @@ form the primitives. The partition is signed off; the top is not.
 | core clock, slow corner, partition | 12.475 ns | +0.072 ns setup, +0.077 ns hold at sign-off on the routed layout | same |
 | partition outline | 312,000 um2 | 650 x 480 um, 312,000 um2 | same |
 | core clock, slow corner, top | 12.475 ns | after repair on the global route, one corner and mode a session: setup +0.017 ns, hold +0.052 ns (slow) and +0.047 ns (fast), global-route parasitics; not yet measured on a routed database | `gila_tpg-route-13` (fe449ae) |
-| top routing | no overflow, no DRC | not clean: run `gila_tpg-route-13` (one site of padding in every legalization) overflows by 170 gcell edges, and its detailed routing fell from 116,656 violations after iteration 0 to 8,721 after iteration 10 (2 h 53 min at 11 threads) and ends after iteration 14 | `gila_tpg-route-13` (fe449ae) |
+| top routing | no overflow, no DRC | not clean: run `gila_tpg-route-13` (one site of padding in every legalization) overflows by 170 gcell edges, and its detailed routing fell from 116,656 violations after iteration 0 to 3,005 after iteration 14, in 5 h 18 min at 11 threads, three quarters of them in the exit channel east of the band | `gila_tpg-route-13` (fe449ae) |
 | top GDS and sign-off | SIGNOFF PASS | not signed off; the last whole run (SIGNOFF FAIL, 23 checks pass) was on the GDS of a 13-iteration route with 1,454 violations | `gila_tpg-signoff-03` (2d5d1c9) |
 | top outline | 7,447,500 um2 | the L in its 3376 x 2206 um bounding box | floorplan |
 | bank access latency | 7 core cycles on every route | 7 on all 1,024 source-to-slot routes, RTL | bench run `route` of `rtl_return` (b97c450) |
@@ -57,9 +57,10 @@ moved up the tree so that its registers meet the core's mean clock arrival
 and mode a session. Detailed routing has not reached zero violations on the
 top: run `route-12b` stood at 5,976 after iteration 10 and was stopped
 without a database, and run `route-13`, built with one site of padding in
-every legalization (trial `pad-02`), stood at 8,721 after iteration 10 and
-routes to its iteration 14, with the antenna repair held back until the
-route is clean (run records `route-12` and `route-13`). The violations
+every legalization (trial `pad-02`), ended after iteration 14 with 3,005,
+with the antenna repair held back until the route is clean (run records
+`route-12` and `route-13`). Its final stage stopped on one cell whose supply
+pin is not joined to `VDD`, so its GDS was merged by hand. The violations
 gather in two places, the first rows of the exit channel above bank 3 and
 the output stage's cells under `u_pair2`'s `tp_data` pins, and the global
 route does not see them. Each bank's clock delay chain is now set again
@@ -84,7 +85,7 @@ of run `signoff-03` (route `route-10`): scan shift and the targets pass,
 flat timing fails with the top. `make signoff` has not yet been run end to
 end from an empty build folder, and no release has been made: the only
 routed top databases are those of route-10, from before the table read
-return, and of route-13, still routing. Every open item is listed in
+return, and of route-13, which is not clean. Every open item is listed in
 `signoff/pending`.
 
 ## Tools
