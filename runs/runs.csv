@@ -45,6 +45,6 @@ tower_pair-signoff-06,tower_pair,final with read-path legs of 3.9 and 4.9 ns (SI
 gila_tpg-route-12,gila_tpg,global route with the table read return and balanced read clocks; antenna repair after it stopped (GRT-0232),0.336,,0.100,217,,,76ebfac
 gila_tpg-route-12b,gila_tpg,detailed routing of the 220-edge global route (5976 violations after iteration 10; stopped in iteration 11 by the end of a working day),0.054,0.000,-0.019,220,5976,,9e622a3
 gila_tpg-pad-02,gila_tpg,trial: route-12b's repaired global route legalized again with one site of padding (78614 violations after detailed-routing iteration 0; stopped in iteration 1),,,,457,78614,,584accb
-gila_tpg-route-13,gila_tpg,detailed routing with one site of padding in every legalization (8721 violations after iteration 10; routing to iteration 14),0.048,0.000,0.047,170,8721,,fe449ae
+gila_tpg-route-13,gila_tpg,detailed routing with one site of padding in every legalization (3005 violations after iteration 14; final report stopped on one cell without VDD),0.048,0.000,0.047,170,3005,,fe449ae
 gila_tpg-trim-01,gila_tpg,trial: bank clock trim on route-13's global route before repair (clock check passes; read misses 13 to 11),0.023,0.000,0.047,,,,1df0e36
 gila_tpg-route-14,gila_tpg,trial: committed flow with the bank trim from the clock tree to two detailed-routing iterations (118323 and 83233 violations after iterations 0 and 1),0.054,0.000,0.048,191,118323,,3a5a30a

@@ -184,3 +184,12 @@ stand 2.3 um apart on the partition's edge (10 violations per
 pin edges and a density limit on the exit channel's first rows are the
 next changes to judge, at iteration 0 and 1 of detailed routing.
 
+
+.. image:: route-13.png
+
+The picture (``flow/common/picture.sh gila_tpg 5_2_route`` with the groups
+``u_crossbar/*``, ``u_link*``, ``u_read*`` and ``u_table_access/*``) shows
+the crossbar (blue), link inputs (orange), read logic (green), table access
+(red) and the other cells (grey) of the routed database before fill. The
+crossbar fills the exit channel from the band to the spine and turns south
+into the spine beside bank 3, where the router's last violations gather.

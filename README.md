@@ -9,7 +9,7 @@ The top level `gila_tpg` is an L-shaped block with the eight banks around
 the crossbar band, and four instances of the hardened partition `tower_pair`
 form the primitives. The partition is signed off; the top is not.
 
-![top level, cells of the routed database of run gila_tpg-route-10](runs/gila_tpg/route-10.png)
+![top level, cells of the routed database of run gila_tpg-route-13 (crossbar blue, link inputs orange, read logic green)](runs/gila_tpg/route-13.png)
 
 ## Targets and results
 
