@@ -18,18 +18,18 @@ form the primitives. The partition is signed off; the top is not.
 | sign-off of the partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks, with port budgets from the routed top's arrivals and views written per corner with sign-off's extraction; the release bars pass too (29 checks, the outline goal among them) | `tower_pair-signoff-06` (6fc19a3), `tower_pair-release-02` (7467422) |
 | core clock, slow corner, partition | 12.475 ns | +0.072 ns setup, +0.077 ns hold at sign-off on the routed layout | same |
 | partition outline | 312,000 um2 | 650 x 480 um, 312,000 um2 | same |
-| core clock, slow corner, top | 12.475 ns | after repair on the global route, one corner and mode a session: setup +0.017 ns, hold +0.052 ns (slow) and +0.047 ns (fast), global-route parasitics; not yet measured on a routed database | `gila_tpg-route-13` (fe449ae) |
+| core clock, slow corner, top | 12.475 ns | setup -0.687 ns at sign-off on the routed layout (26 of 9,890 endpoints), +0.048 ns after repair on the global route | `gila_tpg-signoff-04`, `gila_tpg-route-13` |
 | top routing | no overflow, no DRC | not clean: run `gila_tpg-route-13` (one site of padding in every legalization) overflows by 170 gcell edges, and its detailed routing fell from 116,656 violations after iteration 0 to 3,005 after iteration 14, in 5 h 18 min at 11 threads, three quarters of them in the exit channel east of the band | `gila_tpg-route-13` (fe449ae) |
-| top GDS and sign-off | SIGNOFF PASS | not signed off; the last whole run (SIGNOFF FAIL, 23 checks pass) was on the GDS of a 13-iteration route with 1,454 violations | `gila_tpg-signoff-03` (2d5d1c9) |
+| top GDS and sign-off | SIGNOFF PASS | not signed off: on route-13's GDS setup -0.687 ns (26 endpoints) and hold -0.039 ns (10) at ss and ff, bank clock-pin slew 1.956 ns at ss, port skew 0.990 ns, 1,057 antenna nets, 2,833 routing markers, 138 LVS shorts, one cell cut off the grid | `gila_tpg-signoff-04` (5344b51) |
 | top outline | 7,447,500 um2 | the L in its 3376 x 2206 um bounding box | floorplan |
-| bank access latency | 7 core cycles on every route | 7 on all 1,024 source-to-slot routes, RTL | bench run `route` of `rtl_return` (b97c450) |
+| bank access latency | 7 core cycles on every route | 7 on all 1,024 source-to-slot routes, RTL and gate-level on the final netlist of route-13 (four runs) | `gila_tpg-signoff-04` (5344b51) |
 | throughput | 2 core cycles per crossing | 2.0 | bench run `workload` (2a81f4e) |
 | partition size | near 14,000 cells | 13,056 synthesized | `tower_pair-signoff-06` |
 | top size | about 18,000 cells | 21,073 synthesized (12 of them macros) | synthesis of `gila_tpg-route-13` |
 | partition starting utilization | 52% | 52.5% synthesized, 57.2% with scan flops | `scripts/check_targets.tcl` |
 | plain channels between partitions | at most 40 um | 39.94 and 40.00 um | `scripts/check_targets.tcl` on `gila_tpg-place-04` |
 | static IR drop | 3% per rail over both levels | 0.055% (VDD: partition 0.008%, top 0.047%), 0.054% (VSS), with every top strap an ideal source | `scripts/check_targets.tcl` on `gila_tpg-signoff-03` |
-| DRC, LVS, antennas | clean | partition clean at sign-off; top not clean | `tower_pair-signoff-06`, `gila_tpg-signoff-03` |
+| DRC, LVS, antennas | clean | partition clean at sign-off; top not clean (138 LVS shorts, 1,057 antenna nets) | `tower_pair-signoff-06`, `gila_tpg-signoff-04` |
 
 Figures of the top rest on the banks' typical-only view and are estimates.
 Sign-off times the banks on the kit's typical view with a 10% derate. The
