@@ -48,3 +48,4 @@ gila_tpg-pad-02,gila_tpg,trial: route-12b's repaired global route legalized agai
 gila_tpg-route-13,gila_tpg,detailed routing with one site of padding in every legalization (3005 violations after iteration 14; final report stopped on one cell without VDD),0.048,0.000,0.047,170,3005,,fe449ae
 gila_tpg-trim-01,gila_tpg,trial: bank clock trim on route-13's global route before repair (clock check passes; read misses 13 to 11),0.023,0.000,0.047,,,,1df0e36
 gila_tpg-route-14,gila_tpg,trial: committed flow with the bank trim from the clock tree to two detailed-routing iterations (118323 and 83233 violations after iterations 0 and 1),0.054,0.000,0.048,191,118323,,3a5a30a
+gila_tpg-signoff-04,gila_tpg,sign-off of route-13 (SIGNOFF FAIL; 21 passed; failed grid routing antenna ir drc lvs slack clocks electrical),-0.687,7.417,-0.039,170,3005,455059,5344b51

@@ -43,6 +43,21 @@ by the flow's ``do-gds`` step, with the partition of
    * - lvs
      - 138 shorts, one of them ``VDD`` to ``VSS`` at (2309.4, 189.0) um in
        the south strip, and one open in ``u_crossbar/g_bit[2]``
+   * - drc
+     - 470 markers of the kit's deck: ``m1.2`` 252, ``m2.2`` 145, ``m1.7``
+       25, ``m3.2`` 17, ``m2.7`` 13 and 18 of six other rules; the GDS holds
+       every shape and cell of the database
+   * - ir
+     - not computed: ``VDD`` and ``VSS`` are not in one piece (check grid)
+
+The run ended, in 23 minutes at 14 jobs:
+
+.. code-block:: text
+
+   SIGNOFF FAIL gila_tpg (not signed off): 21 passed; failed: grid, routing, antenna, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, faults, record
+
+Its figures are in ``runs/signoff.csv``: setup -0.687 ns, hold -0.039 ns,
+225.6 mW, 4.86 m of wire, 455,059 um2 of cells, 21,061 cells synthesized.
 
 Against ``gila_tpg-signoff-03`` (route-10): setup from -1.376 to -0.687 ns,
 hold from -0.974 to -0.039 ns, the slew misses from 3,841 to 30 pins at
