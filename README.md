@@ -80,9 +80,10 @@ input: the scan shift simulation (`scripts/scan_shift.sh`), the four-state
 simulation (`scripts/four_state.sh`), flat timing across the hierarchy
 (`scripts/flat_timing.sh`), the targets that sign-off does not measure
 (`scripts/check_targets.tcl`) and the SRAM read window
-(`scripts/sram_read_window.sh`). Their last results on a top GDS are those
-of run `signoff-03` (route `route-10`): scan shift and the targets pass,
-flat timing fails with the top. `make signoff` has not yet been run end to
+(`scripts/sram_read_window.sh`). On the routed top of run `route-13`
+scan shift and the banks' clock order pass; flat timing and the targets
+were last run on route-10 (run `signoff-03`), where the targets passed and
+flat timing failed with the top. `make signoff` has not yet been run end to
 end from an empty build folder, and no release has been made: the only
 routed top databases are those of route-10, from before the table read
 return, and of route-13, which is not clean. Every open item is listed in
