@@ -20,7 +20,7 @@ form the primitives. The partition is signed off; the top is not.
 | partition outline | 312,000 um2 | 650 x 480 um, 312,000 um2 | same |
 | core clock, slow corner, top | 12.475 ns | setup -0.687 ns at sign-off on the routed layout (26 of 9,890 endpoints), +0.048 ns after repair on the global route | `gila_tpg-signoff-04`, `gila_tpg-route-13` |
 | top routing | no overflow, no DRC | not clean: run `gila_tpg-route-13` (one site of padding in every legalization) overflows by 170 gcell edges, and its detailed routing fell from 116,656 violations after iteration 0 to 3,005 after iteration 14, in 5 h 18 min at 11 threads, three quarters of them in the exit channel east of the band | `gila_tpg-route-13` (fe449ae) |
-| top GDS and sign-off | SIGNOFF PASS | not signed off: on route-13's GDS setup -0.687 ns (26 endpoints) and hold -0.039 ns (10) at ss and ff, bank clock-pin slew 1.956 ns at ss, port skew 0.990 ns, 1,057 antenna nets, 2,833 routing markers, 138 LVS shorts, one cell cut off the grid | `gila_tpg-signoff-04` (5344b51) |
+| top GDS and sign-off | SIGNOFF PASS | not signed off: on route-13's GDS setup -0.687 ns (26 endpoints) and hold -0.039 ns (10) at ss and ff, bank clock-pin slew 1.956 ns at ss, port skew 0.990 ns, 1,057 antenna nets, 2,833 routing markers, 470 DRC markers, 138 LVS shorts, one cell cut off the grid (SIGNOFF FAIL, 21 checks pass) | `gila_tpg-signoff-04` (5344b51) |
 | top outline | 7,447,500 um2 | the L in its 3376 x 2206 um bounding box | floorplan |
 | bank access latency | 7 core cycles on every route | 7 on all 1,024 source-to-slot routes, RTL and gate-level on the final netlist of route-13 (four runs) | `gila_tpg-signoff-04` (5344b51) |
 | throughput | 2 core cycles per crossing | 2.0 | bench run `workload` (2a81f4e) |
@@ -34,8 +34,8 @@ form the primitives. The partition is signed off; the top is not.
 Figures of the top rest on the banks' typical-only view and are estimates.
 Sign-off times the banks on the kit's typical view with a 10% derate. The
 project's slow view, characterized from the macro's netlist, misses the
-read path on 13 of the 16 bank ports, worst by 1.741 ns on bank 5 port 1,
-on the global route of run `gila_tpg-route-13` (pending row
+read path on 15 of the 16 bank ports, worst by 2.684 ns on bank 3 port 1,
+on the routed layout of run `gila_tpg-route-13` with its SPEF (pending row
 `sram-read-window`).
 The RTL changed after its freeze at commit `2a81f4e` only in the table read
 return (design review R22, commit b97c450), for the band's wiring.
