@@ -73,3 +73,19 @@ The banks' clock order holds on the routed layout with its SPEF
 (``scripts/sram_read_window.sh clock``: every bank 0.07 to 1.37 ns after
 its latest read register, both corners), and ``scripts/scan_shift.sh``
 passes on the final netlists of both levels.
+
+Project checks on the same layout
+---------------------------------
+
+``FLAT_RC=signoff scripts/flat_timing.sh`` (sign-off's parasitics, both
+modes, ss and ff) fails with the top itself: setup -0.687 ns at ss in
+``func`` (25 endpoints flat, 27 through the partition's views) and hold
+-0.039 ns at ff in both modes (16 endpoints flat, 10 through the views).
+At the partitions' boundary the flat netlist reads hold on ``u_pair0``'s
+outputs 0.032 ns worse than the views (-0.027 ns on ``tp_data[31]`` into
+the output register), the optimism listed in row
+``partition-view-boundary`` of the open items.
+
+``scripts/check_targets.tcl`` fails: sign-off computed no IR drop, since
+the grid is in two pieces, and the cells as placed are 85,630 at all
+levels, 1.16 of the estimate of 74,000 (136,300 with physical cells).
