@@ -193,10 +193,11 @@ The partition is signed off. Its whole run (``signoff run
 signoff/tower_pair.toml --record``, run ``tower_pair-signoff-06``, commit
 ``6fc19a3``) gave SIGNOFF PASS with 28 checks, the gate-level simulation of
 the benches among them, with +0.072 ns of setup and +0.077 ns of hold. The
-top is not signed off. Its last whole run, ``gila_tpg-signoff-03`` on the
-GDS of run ``gila_tpg-route-10``, gave SIGNOFF FAIL with 23 checks passed,
-and routing, antenna, drc, lvs, slack, clocks and electrical failed (run
-record ``signoff-03``). Each miss stands in ``signoff/pending`` with its
+top is not signed off. Its last whole run, ``gila_tpg-signoff-04`` on the
+GDS of run ``gila_tpg-route-13``, gave SIGNOFF FAIL with 21 checks passed,
+and grid, routing, antenna, ir, drc, lvs, slack, clocks and electrical
+failed (run record ``signoff-04``). Its gate-level runs of the bench's
+``route`` test on the final netlist printed a bank latency of 7 cycles. Each miss stands in ``signoff/pending`` with its
 figure.
 
 Project checks
@@ -238,18 +239,18 @@ Each check was seen to fail on the input given in the table.
      - Times the top with the four partitions as their own netlists and
        SPEF, one ``sta`` run for each mode and corner, and compares the
        boundary with the partition's timing views
-     - fails on the final netlists of run ``gila_tpg-route-10`` with
-       sign-off's parasitics, as the top does: setup -1.376 ns at slow (203
-       endpoints), hold -0.974 ns at slow and -0.328 ns at fast (run record
-       ``signoff-03``); not run on a later top
+     - fails on the final netlists of run ``gila_tpg-route-13`` with
+       sign-off's parasitics, as the top does: setup -0.687 ns at slow (25
+       endpoints), hold -0.039 ns at fast (16) (run record ``signoff-04``)
      - a missing cell, an unannotated net, a missing SPEF, negative slack
    * - ``scripts/check_targets.tcl``
      - Holds the plain channels between the partitions to 40 um and the two
        levels' static drop to 3% per rail, and reports the partition's
        starting utilization and the cells as placed
-     - passes on run ``gila_tpg-signoff-03``: drop 0.055% (``VDD``) and
-       0.054% (``VSS``), channels 39.94 and 40.00 um, 80,867 cells at all
-       levels (1.09 of the estimate of 74,000)
+     - fails on run ``gila_tpg-signoff-04``, which computed no drop because
+       one cell is cut off the grid; 85,630 cells at all levels (1.16 of
+       the estimate of 74,000); it passed on ``gila_tpg-signoff-03`` (drop
+       0.055% and 0.054%, channels 39.94 and 40.00 um)
      - a moved partition, a missing bank, a drop over 3%
    * - ``scripts/check_floorplan.tcl``
      - Holds the placed databases to the targets of the Top-level
