@@ -1,7 +1,7 @@
 # bank clock order
 # R11 holds each read register, those that a dout pin reaches through
 # buffers, no later than its port's clock pin. The two clock pins of a bank
-# share a net but not an arrival, so each port is held to its own pin.
+# share a driver but not an arrival, so each port is held to its own pin.
 
 # read registers' clock pins of one bank port
 proc bank_read_registers { bank port } {

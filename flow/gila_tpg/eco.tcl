@@ -13,6 +13,8 @@ source $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set corner $::env(ECO_CORNER)
+# the kit's cells that the flow bars (probe cells among them), as in repair.tcl
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # The resizer times the nets it changes on placement estimates; left to

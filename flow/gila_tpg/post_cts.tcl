@@ -136,7 +136,34 @@ foreach inst [$block getInsts] {
 
 set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s15_1]
 set driver_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set pin_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
 set clock_net [[$block findBTerm clk] getNet]
+
+# A location for a cell just outside the macro's keep-out, facing the pin
+# on whichever edge of the macro the pin is nearest.
+proc beside_pin { inst pin master keepout } {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set gap [expr {round(($keepout + 1.0) * $dbu)}]
+  set box [$inst getBBox]
+  lassign [[$inst findITerm $pin] getAvgXY] found x y
+  if {!$found} {
+    utl::error FLW 832 "[$inst getName]/$pin has no shape"
+  }
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set distances [list \
+    [list [expr {$x - [$box xMin]}] west] \
+    [list [expr {[$box xMax] - $x}] east] \
+    [list [expr {$y - [$box yMin]}] south] \
+    [list [expr {[$box yMax] - $y}] north]]
+  set edge [lindex [lsort -integer -index 0 $distances] 0 1]
+  switch $edge {
+    west  { return [list [expr {[$box xMin] - $gap - $width}] [expr {$y - $height / 2}]] }
+    east  { return [list [expr {[$box xMax] + $gap}] [expr {$y - $height / 2}]] }
+    south { return [list [expr {$x - $width / 2}] [expr {[$box yMin] - $gap - $height}]] }
+    north { return [list [expr {$x - $width / 2}] [expr {[$box yMax] + $gap}]] }
+  }
+}
 
 source [file join [file dirname [info script]] bank_clock.tcl]
 
@@ -159,8 +186,19 @@ foreach inst [$block getInsts] {
   $driver setPlacementStatus PLACED
   [$driver findITerm A] connect $leaf
   [$driver findITerm X] connect $net
+  # One buffer beside each clock pin. The pins stand at opposite corners
+  # of the macro, and the net from the driver at the read gate to both was
+  # routed round the bank in 2.9 mm on bank 3 and read 1.956 ns of slew at
+  # the slow corner (run gila_tpg-signoff-04), against the macro's 1 ns.
   foreach pin {clk0 clk1} {
-    [$inst findITerm $pin] connect $net
+    set pin_buffer [odb::dbInst_create $block $pin_master "bank${bank}_${pin}_buffer"]
+    set pin_net [odb::dbNet_create $block "bank${bank}_${pin}"]
+    $pin_net setSigType CLOCK
+    $pin_buffer setLocation {*}[beside_pin $inst $pin $pin_master $macro_keepout]
+    $pin_buffer setPlacementStatus PLACED
+    [$pin_buffer findITerm A] connect $net
+    [$pin_buffer findITerm X] connect $pin_net
+    [$inst findITerm $pin] connect $pin_net
   }
 
   set stages 0

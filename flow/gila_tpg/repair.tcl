@@ -10,6 +10,10 @@ source $::env(REPAIR_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set session "$::env(REPAIR_STEP) $::env(CORNERS) $::env(REPAIR_MODE)"
+# The kit's cells that the flow bars, among them probe_p_8 and probec_p_8,
+# whose metal on every layer cut a cell off the supply grid (PSM-0069) and
+# opened a crossbar net in run gila_tpg-route-13.
+set_dont_use $::env(DONT_USE_CELLS)
 
 # parasitics from placement after the tree, from the global route after it
 set routed [grt::have_routes]
