@@ -120,7 +120,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # loaded, where the AXI clock's latency mixes them and the scan links into
 # the AXI registers read about 5 ns short of hold (run record cts-01).
 export SKIP_INCREMENTAL_REPAIR = 1
-export SLEW_MARGIN = 50
+# A slew margin of 50% gave 60% more repair buffers after placement (8,852
+# against 5,534 at 20%), most of them in the crossbar's region. With 20%
+# the global route had no overflow, against 170 gcell edges in run
+# gila_tpg-route-13 (trial slew-01).
+export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
 # final
