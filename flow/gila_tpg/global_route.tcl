@@ -21,12 +21,12 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# No antenna repair here. The repair after global routing inserted 1,581
-# diodes and then stopped in its own incremental route after 38 minutes
-# (GRT-0232, routing congestion too high, run record route-12). The repair
-# after detailed routing is held back too (flow/gila_tpg/route.mk), so the
-# top's antennas stand unrepaired until its route is clean.
-set ::env(SKIP_ANTENNA_REPAIR) 1
+# The flow's antenna repair runs here, ahead of the timing repair on the
+# global route, so that the diodes' load is repaired with the rest. On a
+# route that still overflowed it stopped in its own incremental route
+# (GRT-0232 after 1,581 diodes, run record route-12). On the global route of
+# trial slew-01, with no overflow, it took 1,405 nets to 15 with 2,065
+# diodes in 96 s.
 
 # The flow's incremental global route after power recovery runs without
 # -allow_congestion, so a pass that is allowed to finish with overflow stops
