@@ -1,7 +1,7 @@
 # bank clock order
 # R11 holds each read register, those that a dout pin reaches through
-# buffers, no later than its port's clock pin. The two clock pins of a bank
-# share a driver but not an arrival, so each port is held to its own pin.
+# buffers, no later than its port's clock pin. Each clock pin has a driver and
+# delay chain of its own, so each port is held to its own pin.
 
 # read registers' clock pins of one bank port
 proc bank_read_registers { bank port } {
@@ -17,20 +17,18 @@ proc bank_read_registers { bank port } {
   return $pins
 }
 
-# how far a bank's clock pins come after its read registers, the lesser of
-# its two ports, as late rising arrivals of the corner loaded
-proc bank_behind { bank } {
-  set behind ""
-  foreach port {0 1} {
-    set clock [get_property [get_pins "u_bank$bank/u_sram/clk$port"] arrival_max_rise]
-    set latest 0.0
-    foreach pin [bank_read_registers $bank $port] {
-      set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
-    }
-    set margin [expr {$clock - $latest}]
-    if {$behind eq "" || $margin < $behind} {
-      set behind $margin
-    }
+# how far a bank port's clock pin comes after its read registers, as late
+# rising arrivals of the corner loaded
+proc port_behind { bank port } {
+  set clock [get_property [get_pins "u_bank$bank/u_sram/clk$port"] arrival_max_rise]
+  set latest 0.0
+  foreach pin [bank_read_registers $bank $port] {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
   }
-  return $behind
+  return [expr {$clock - $latest}]
+}
+
+# the lesser of a bank's two ports
+proc bank_behind { bank } {
+  return [expr {min([port_behind $bank 0], [port_behind $bank 1])}]
 }

@@ -1,6 +1,6 @@
 # bank clock trim
 # The repairs after the tree move the read registers' clocks, so each
-# bank's delay chain is set again here: shortened at the slow corner while
+# clock pin's delay chain is set again here: shortened at the slow corner while
 # the bank stays 0.3 ns behind its read registers, and padded with clkbuf_2
 # cells at either corner where it is less than 0.3 ns (slow) or 0.15 ns
 # (fast) behind. The margins cover the estimates: on one database the
@@ -17,15 +17,15 @@ proc trim_arrival { pin } {
   return [get_property [get_pins $pin] arrival_max_rise]
 }
 
-# the delay cell that drives the bank's clock driver, if it is one
-proc trim_last_stage { bank driver } {
+# the delay cell that drives a clock pin's driver, if it is one
+proc trim_last_stage { name driver } {
   set net [[$driver findITerm A] getNet]
   set source [$net getFirstOutput]
   if {$source eq "NULL"} {
     return NULL
   }
   set stage [$source getInst]
-  if {![string match "bank${bank}_clk_delay*" [$stage getName]]} {
+  if {![string match "${name}_delay*" [$stage getName]]} {
     return NULL
   }
   return $stage
@@ -33,30 +33,31 @@ proc trim_last_stage { bank driver } {
 
 set trimmed 0
 set added 0
-for {set bank 0} {$bank < 8} {incr bank} {
-  set driver [$block findInst "bank${bank}_clk_driver"]
+foreach {bank port} {0 0 0 1 1 0 1 1 2 0 2 1 3 0 3 1 4 0 4 1 5 0 5 1 6 0 6 1 7 0 7 1} {
+  set name bank${bank}_clk$port
+  set driver [$block findInst ${name}_driver]
   if {$driver eq "NULL"} {
-    utl::error FLW 843 "bank $bank has no clock driver"
+    utl::error FLW 843 "bank $bank port $port has no clock driver"
   }
-  set behind [bank_behind $bank]
+  set behind [port_behind $bank $port]
   set first $behind
   set removed 0
   set swapped 0
 
   # trim
   while {$trim_remove} {
-    set stage [trim_last_stage $bank $driver]
+    set stage [trim_last_stage $name $driver]
     if {$stage eq "NULL"} {
       break
     }
-    set name [$stage getName]
-    set stage_delay [expr {[trim_arrival $name/X] - [trim_arrival $name/A]}]
+    set stage_name [$stage getName]
+    set stage_delay [expr {[trim_arrival $stage_name/X] - [trim_arrival $stage_name/A]}]
     if {$behind - $stage_delay < $trim_margin} {
       # a faster last cell where a whole one is too much
       set master [$stage getMaster]
       if {$master ne $trim_fast_master && [$stage swapMaster $trim_fast_master]} {
         parasitics
-        set faster [bank_behind $bank]
+        set faster [port_behind $bank $port]
         if {$faster < $trim_margin} {
           $stage swapMaster $master
           parasitics
@@ -77,19 +78,18 @@ for {set bank 0} {$bank < 8} {incr bank} {
     incr removed
     incr trimmed
     parasitics
-    set behind [bank_behind $bank]
+    set behind [port_behind $bank $port]
   }
 
   # pad
   set pads 0
   while {$behind < $trim_margin && $pads < 3} {
     set index 1
-    while {[$block findInst "bank${bank}_clk_pad$index"] ne "NULL"} {
+    while {[$block findInst "${name}_pad$index"] ne "NULL"} {
       incr index
     }
-    set name "bank${bank}_clk_pad$index"
-    set pad [odb::dbInst_create $block $trim_fast_master $name]
-    set pad_net [odb::dbNet_create $block "${name}_net"]
+    set pad [odb::dbInst_create $block $trim_fast_master ${name}_pad$index]
+    set pad_net [odb::dbNet_create $block ${name}_pad${index}_net]
     $pad_net setSigType CLOCK
     $pad setLocation {*}[$driver getLocation]
     $pad setPlacementStatus PLACED
@@ -101,15 +101,15 @@ for {set bank 0} {$bank < 8} {incr bank} {
     incr pads
     incr added
     parasitics
-    set behind [bank_behind $bank]
+    set behind [port_behind $bank $port]
   }
-  puts [format "bank trim %s: bank %d, %d delay cells taken out, %d made faster, %d clkbuf_2 added, clock pins %.3f ns behind the read registers, %.3f before" \
-    $::env(CORNERS) $bank $removed $swapped $pads $behind $first]
+  puts [format "bank trim %s: bank %d port %d, %d delay cells taken out, %d made faster, %d clkbuf_2 added, clock pin %.3f ns behind the read registers, %.3f before" \
+    $::env(CORNERS) $bank $port $removed $swapped $pads $behind $first]
   if {$behind < 0.0} {
-    utl::error FLW 844 "bank $bank is clocked [format %.3f [expr {-$behind}]] ns before a read register"
+    utl::error FLW 844 "bank $bank port $port is clocked [format %.3f [expr {-$behind}]] ns before a read register"
   }
   if {$behind < $trim_margin} {
-    utl::warn FLW 845 "bank $bank is only [format %.3f $behind] ns behind its read registers after three clkbuf_2"
+    utl::warn FLW 845 "bank $bank port $port is only [format %.3f $behind] ns behind its read registers after three clkbuf_2"
   }
 }
 puts "bank trim $::env(CORNERS): $trimmed delay cells taken out or made faster, $added added"

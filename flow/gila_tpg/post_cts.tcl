@@ -136,94 +136,74 @@ foreach inst [$block getInsts] {
 
 set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s15_1]
 set driver_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-set pin_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
-set clock_net [[$block findBTerm clk] getNet]
-
-# A location for a cell just outside the macro's keep-out, facing the pin
-# on whichever edge of the macro the pin is nearest.
-proc beside_pin { inst pin master keepout } {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set gap [expr {round(($keepout + 1.0) * $dbu)}]
-  set box [$inst getBBox]
-  lassign [[$inst findITerm $pin] getAvgXY] found x y
-  if {!$found} {
-    utl::error FLW 832 "[$inst getName]/$pin has no shape"
-  }
-  set width [$master getWidth]
-  set height [$master getHeight]
-  set distances [list \
-    [list [expr {$x - [$box xMin]}] west] \
-    [list [expr {[$box xMax] - $x}] east] \
-    [list [expr {$y - [$box yMin]}] south] \
-    [list [expr {[$box yMax] - $y}] north]]
-  set edge [lindex [lsort -integer -index 0 $distances] 0 1]
-  switch $edge {
-    west  { return [list [expr {[$box xMin] - $gap - $width}] [expr {$y - $height / 2}]] }
-    east  { return [list [expr {[$box xMax] + $gap}] [expr {$y - $height / 2}]] }
-    south { return [list [expr {$x - $width / 2}] [expr {[$box yMin] - $gap - $height}]] }
-    north { return [list [expr {$x - $width / 2}] [expr {[$box yMax] + $gap}]] }
-  }
-}
 
 source [file join [file dirname [info script]] bank_clock.tcl]
 
+# One driver and delay chain for each clock pin, from the read clock gate
+# nearest the pin. The pins stand at opposite corners of the macro, and one
+# driver at the read gate for both was routed round the bank in 2.9 mm on
+# bank 3, which read 1.956 ns of slew at the slow corner against the 1 ns
+# limit (run gila_tpg-signoff-04).
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $bank_master} {
     continue
   }
   regexp {u_bank(\d+)} [$inst getName] -> bank
-  set gate [$block findInst "u_read$bank/u_read_a_gate/u_cell"]
-  if {$gate eq "NULL"} {
-    utl::error FLW 830 "no read clock gate for bank $bank"
-  }
-  set leaf [[$gate findITerm CLK] getNet]
-  set location [$gate getLocation]
-
-  set net [odb::dbNet_create $block "bank${bank}_clk"]
-  $net setSigType CLOCK
-  set driver [odb::dbInst_create $block $driver_master "bank${bank}_clk_driver"]
-  $driver setLocation {*}$location
-  $driver setPlacementStatus PLACED
-  [$driver findITerm A] connect $leaf
-  [$driver findITerm X] connect $net
-  # One buffer beside each clock pin. The pins stand at opposite corners
-  # of the macro, and the net from the driver at the read gate to both was
-  # routed round the bank in 2.9 mm on bank 3 and read 1.956 ns of slew at
-  # the slow corner (run gila_tpg-signoff-04), against the macro's 1 ns.
-  foreach pin {clk0 clk1} {
-    set pin_buffer [odb::dbInst_create $block $pin_master "bank${bank}_${pin}_buffer"]
-    set pin_net [odb::dbNet_create $block "bank${bank}_${pin}"]
-    $pin_net setSigType CLOCK
-    $pin_buffer setLocation {*}[beside_pin $inst $pin $pin_master $macro_keepout]
-    $pin_buffer setPlacementStatus PLACED
-    [$pin_buffer findITerm A] connect $net
-    [$pin_buffer findITerm X] connect $pin_net
-    [$inst findITerm $pin] connect $pin_net
-  }
-
-  set stages 0
-  while {1} {
-    estimate_parasitics -placement
-    set behind [bank_behind $bank]
-    if {$behind >= 0.0 || $stages == 8} {
-      break
+  foreach port {0 1} {
+    lassign [[$inst findITerm clk$port] getAvgXY] found pin_x pin_y
+    set gate NULL
+    set nearest {}
+    foreach candidate [$block getInsts] {
+      if {![regexp "^u_read$bank/u_read_\[ab\]_gate/u_cell" [$candidate getName]]} {
+        continue
+      }
+      lassign [$candidate getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$nearest eq {} || $distance < $nearest} {
+        set nearest $distance
+        set gate $candidate
+      }
     }
-    incr stages
-    set stage [odb::dbInst_create $block $delay_master "bank${bank}_clk_delay$stages"]
-    set stage_net [odb::dbNet_create $block "bank${bank}_clk_stage$stages"]
-    $stage_net setSigType CLOCK
-    $stage setLocation {*}$location
-    $stage setPlacementStatus PLACED
-    [$driver findITerm A] disconnect
-    [$driver findITerm A] connect $stage_net
-    [$stage findITerm A] connect $leaf
-    [$stage findITerm X] connect $stage_net
-    set leaf $stage_net
-  }
-  puts [format "bank %d: %d delay cells, clock pins %.3f ns behind the read registers" \
-    $bank $stages $behind]
-  if {$behind < 0.0} {
-    utl::warn FLW 831 "bank $bank is clocked before its read registers"
+    if {$gate eq "NULL"} {
+      utl::error FLW 830 "no read clock gate for bank $bank"
+    }
+    set leaf [[$gate findITerm CLK] getNet]
+    set location [$gate getLocation]
+
+    set name bank${bank}_clk$port
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    set driver [odb::dbInst_create $block $driver_master ${name}_driver]
+    $driver setLocation {*}$location
+    $driver setPlacementStatus PLACED
+    [$driver findITerm A] connect $leaf
+    [$driver findITerm X] connect $net
+    [$inst findITerm clk$port] connect $net
+
+    set stages 0
+    while {1} {
+      estimate_parasitics -placement
+      set behind [port_behind $bank $port]
+      if {$behind >= 0.0 || $stages == 8} {
+        break
+      }
+      incr stages
+      set stage [odb::dbInst_create $block $delay_master ${name}_delay$stages]
+      set stage_net [odb::dbNet_create $block ${name}_stage$stages]
+      $stage_net setSigType CLOCK
+      $stage setLocation {*}$location
+      $stage setPlacementStatus PLACED
+      [$driver findITerm A] disconnect
+      [$driver findITerm A] connect $stage_net
+      [$stage findITerm A] connect $leaf
+      [$stage findITerm X] connect $stage_net
+      set leaf $stage_net
+    }
+    puts [format "bank %d port %d: from %s, %d delay cells, clock pin %.3f ns behind the read registers" \
+      $bank $port [$gate getName] $stages $behind]
+    if {$behind < 0.0} {
+      utl::warn FLW 831 "bank $bank port $port is clocked before its read registers"
+    }
   }
 }
 
