@@ -12,29 +12,9 @@ source [file join [file dirname [info script]] .. common padding.tcl]
 set_global_routing_layer_adjustment met1-met4 0.1
 set_global_routing_layer_adjustment met5 0.0
 
-# Clock nets route without the tree's non-default rules. With overflow left,
-# the router drops them one net at a time and starts its rip-up iterations
-# again after each (run records place-06 and route-11).
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-  }
-}
-
 # The flow's antenna repair runs here, ahead of the timing repair on the
 # global route, so that the diodes' load is repaired with the rest. On a
 # route that still overflowed it stopped in its own incremental route
 # (GRT-0232 after 1,581 diodes, run record route-12). On the global route of
 # trial slew-01, with no overflow, it took 1,405 nets to 15 with 2,065
 # diodes in 96 s.
-
-# The flow's incremental global route after power recovery runs without
-# -allow_congestion, so a pass that is allowed to finish with overflow stops
-# there (GRT-0116, run record route-01). It gets the flag here.
-rename global_route global_route_stock
-proc global_route { args } {
-  if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
-    lappend args -allow_congestion
-  }
-  global_route_stock {*}$args
-}
