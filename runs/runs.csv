@@ -49,3 +49,7 @@ gila_tpg-route-13,gila_tpg,detailed routing with one site of padding in every le
 gila_tpg-trim-01,gila_tpg,trial: bank clock trim on route-13's global route before repair (clock check passes; read misses 13 to 11),0.023,0.000,0.047,,,,1df0e36
 gila_tpg-route-14,gila_tpg,trial: committed flow with the bank trim from the clock tree to two detailed-routing iterations (118323 and 83233 violations after iterations 0 and 1),0.054,0.000,0.048,191,118323,,3a5a30a
 gila_tpg-signoff-04,gila_tpg,sign-off of route-13 (SIGNOFF FAIL; 21 passed; failed grid routing antenna ir drc lvs slack clocks electrical),-0.687,7.417,-0.039,170,3005,455059,5344b51
+gila_tpg-slew-01,gila_tpg,trial: slew margin 20% from route-13's global placement to two detailed-routing iterations (88778 and 62217 violations after iterations 0 and 1),0.056,0.000,0.050,0,62217,,64a5cb9
+gila_tpg-slew-02,gila_tpg,trial: slew margin 20% and placement density 0.50 (global route overflows; stopped),,,,308,,,64a5cb9
+gila_tpg-slew-03,gila_tpg,trial: padding on crossbar and output cells (detailed placement failed DPL-0033); then density 0.45 (stopped before global route),,,,,,,64a5cb9
+gila_tpg-ndr-01,gila_tpg,trial: global route of slew-01's clock tree with the clock rules kept and the stock global_route procedure (no overflow),,,,0,,,8771e4c
