@@ -1,5 +1,5 @@
 Repair buffers, placement density, clock rules and antennas on the global route (gila_tpg-slew-01, trials)
-=========================================================================================================
+==========================================================================================================
 
 Run ``route-13`` placed 8,852 repair buffers in 3,246 nets after global
 placement, at a slew margin of 50%. On its routed database 2,059 wire
