@@ -320,10 +320,16 @@ in order:
   earlier by its registers' excess over the core registers' mean arrival,
   because on a leaf its registers came a gate and a subtree late (Gila-TPG
   design review, item R23).
-- It hangs each bank's clock pins on the net of its read clock gate through
-  a ``clkbuf_16`` and up to eight ``clkdlybuf4s15_1`` delay cells, until
-  they are no earlier than the latest read register at the slow corner, and
-  warns (``FLW-0831``) for a bank that is still clocked before them.
+- It gives each bank clock pin a ``clkbuf_16`` of its own, fed from the
+  clock net of the read clock gate nearest the pin through up to eight
+  ``clkdlybuf4s15_1`` delay cells, until the pin is no earlier than the
+  latest of the 64 read registers that its port's ``dout`` pins reach at the
+  slow corner, and warns (``FLW-0831``) for a port that is still clocked
+  before them. The two pins stand at opposite corners of the macro. One
+  driver for both, at the read gate, was routed round bank 3 in 2.9 mm and
+  read 1.956 ns of slew at the slow corner against the 1.0 ns limit (run
+  ``gila_tpg-signoff-04``). With a driver for each pin the estimated slew at
+  the pins is 0.13 to 0.21 ns (trial ``bclk`` in run record ``slew-01``).
 - It takes out every delay buffer that the tree builder strung in front of
   the AXI clock gate, which leaves the gate on its leaf like a core
   register. Read with both corners loaded, the AXI registers' latency mixes
@@ -345,13 +351,13 @@ the tree and the repairs that follow moved its read registers earlier.
 Sign-off's 500 ps for registers on port paths is not measured on either
 tree.
 
-The repair on the global route therefore starts by setting each bank's
+The repair on the global route therefore starts by setting each clock pin's
 chain again (``flow/gila_tpg/bank_trim.tcl``), one corner a session. Each
 port is held to the 64 registers that its ``dout`` pins reach, against its
 own clock pin (``flow/gila_tpg/bank_clock.tcl``, shared with the clock-tree
 stage). At the slow corner the last delay cell is taken out, or made a
-``clkbuf_2``, while the bank stays 0.3 ns behind; at either corner up to
-three ``clkbuf_2`` go ahead of the driver of a bank less than 0.3 ns (slow)
+``clkbuf_2``, while the pin stays 0.3 ns behind; at either corner up to
+three ``clkbuf_2`` go ahead of the driver of a pin less than 0.3 ns (slow)
 or 0.15 ns (fast) behind, and the order is checked again after the
 incremental route. The margins cover the parasitic estimates, which
 disagreed by more than 0.3 ns on bank 2. On the global route of run
@@ -385,7 +391,7 @@ hold (run record ``cts-01``). Each step legalizes with the padding above.
      - global route, its parasitics, an incremental global route after
        each step
      - bank clock trim at slow, then at fast; setup, slew and capacitance
-       at slow in ``func`` (slew margin 50%, capacitance margin 20%), then
+       at slow in ``func`` (slew margin 20%, capacitance margin 20%), then
        hold at slow and fast, each in ``func`` and ``shift``
      - 0.05
 
@@ -419,23 +425,23 @@ legalization was padded, gave:
      - +0.050
 
 Global routing (``flow/gila_tpg/global_route.tcl``) runs 30 rip-up
-iterations and may finish with overflow (``-allow_congestion``). The
-flow's incremental global route after power recovery gets the same flag,
-because without it a congested route stopped there (``GRT-0116``, run record
-``route-01``). Clock nets route without the tree's non-default rules,
-because with overflow left the router drops them one net at a time and
-starts its rip-up iterations again after each (run records ``place-06`` and
-``route-11``). The antenna repair after global routing is skipped, because
-it inserted 1,581 diodes and then stopped in its own incremental route
-(``GRT-0232``, run record ``route-12``).
+iterations with ``met1`` to ``met4`` derated by 10% and ``met5`` not at all.
+Clock nets keep the tree's non-default rules, and the flow's own
+``global_route`` procedure and incremental routes are used as shipped. With
+the repair buffers after placement set at a slew margin of 20% in place of
+50% (5,534 against 8,852, most of them in the crossbar's region), the global
+route of the top has no overflow (trials ``slew-01`` and ``ndr-01``). The
+flow's antenna repair then runs after global routing, ahead of the timing
+repair, and took 1,405 violating nets to 15 with 2,065 diodes in 96 s on
+that route. ``GLOBAL_ROUTE_ARGS`` still allows the first global route to
+finish with overflow, so that a congested placement reaches detailed
+routing and shows where it fails.
 
 Detailed routing ends after iteration 14 (``DETAILED_ROUTE_END_ITERATION``
-= 14 in ``flow/gila_tpg/gila_tpg.mk``) and skips the antenna repair after
-it (``SKIP_ANTENNA_REPAIR_POST_DRT`` = 1). The router has not reached zero
-violations on the top, 13 iterations took 2 h 41 min and ended at 1,454
-violations (run record ``route-10``), and the antenna repair would run it
-again from its first iteration. Antennas are therefore not repaired in the flow, and sign-off
-counts them. On the repaired global route of run ``gila_tpg-route-12b``
+= 14 in ``flow/gila_tpg/route.mk``) and skips the antenna repair after it
+(``SKIP_ANTENNA_REPAIR_POST_DRT`` = 1), which would run the router again from
+its first iteration. 13 iterations of run ``gila_tpg-route-10`` took
+2 h 41 min and ended at 1,454 violations (run record ``route-10``). On the repaired global route of run ``gila_tpg-route-12b``
 the detailed router stood at 111,612 violations after iteration 0, 17,936
 after iteration 6 (63 minutes) and 5,976 after iteration 10, the last
 figure recorded. The router's report after iteration 5 put half of them in

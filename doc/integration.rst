@@ -418,9 +418,10 @@ SRAM banks
 The banks are ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. Their read data
 settles after the falling edge of ``clk`` and is held only until just after
 the next rising edge, where the read registers beside the dout pins capture
-it. Each bank's clock pins are driven from the leaf that feeds its read
-clock gates, through delay cells that bring them level with or just after
-the latest read register at the slow corner.
+it. Each bank clock pin is driven from the leaf that feeds the read clock
+gate nearest it, through a buffer of its own and delay cells that bring it
+level with or just after the latest read register of its port at the slow
+corner.
 
 The kit has a typical view of the macro only. Sign-off times the banks on
 that view with a 10% derate, early and late, which the SDC sets on the

@@ -481,10 +481,10 @@ copy for the registers north of its bank's middle and one for those south
 of it. After the tree is built, each copy is moved to the nearby tree net
 that brings its registers closest to the core registers' mean arrival,
 because registers on port paths must lie within 500 ps of that mean. The
-bank's clock pins are left off the tree while it is built. They are then
-driven from the tree net of one of the bank's read clock gates, through a
-buffer and as many delay cells as bring them level with or just after the
-latest read register at the slow corner. The partitions' clock pins are
+bank's clock pins are left off the tree while it is built. Each pin is
+then driven from the tree net of the bank's read clock gate nearest it,
+through a buffer of its own and as many delay cells as bring it level with
+or just after the latest read register of its port at the slow corner. The partitions' clock pins are
 balanced, with the partition's own insertion delay from its timing view,
 against the slot registers in the strips. The AXI clock gate stands on a
 leaf of the tree like a core register, with no delay buffer ahead of it.
