@@ -11,9 +11,9 @@ source scripts/steps.sh
 
 step clean make tower_pair-clean gila_tpg-clean
 step tower_pair-build make kit tower_pair-abstract NUM_CORES="$cores"
-step tower_pair-signoff signoff run signoff/tower_pair.toml -j "$cores"
+step tower_pair-signoff signoff run signoff/tower_pair.toml -j "$cores" --record
 step gila_tpg-build make gila_tpg-abstract NUM_CORES="$cores"
-step gila_tpg-signoff signoff run signoff/gila_tpg.toml -j "$cores"
+step gila_tpg-signoff signoff run signoff/gila_tpg.toml -j "$cores" --record
 step scan-shift scripts/scan_shift.sh
 step four-state scripts/four_state.sh
 step flat-timing env FLAT_RC=signoff scripts/flat_timing.sh

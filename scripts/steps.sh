@@ -4,15 +4,17 @@ failed=0
 failures=()
 
 step() {
+    local start=$SECONDS
     local name=$1
     shift
     echo "$label: $name"
     if "$@"; then
         passed=$((passed + 1))
+        echo "$label: $name passed in $((SECONDS - start)) s"
     else
         failed=$((failed + 1))
         failures+=("$name")
-        echo "$label: $name FAILED"
+        echo "$label: $name FAILED in $((SECONDS - start)) s"
     fi
 }
 
