@@ -1,8 +1,8 @@
 # bank clock trim
 # The repairs after the tree move the read registers' clocks, so each
 # clock pin's delay chain is set again here: shortened at the slow corner while
-# the bank stays 0.3 ns behind its read registers, and padded with clkbuf_2
-# cells at either corner where it is less than 0.3 ns (slow) or 0.15 ns
+# the pin stays 0.3 ns behind its read registers, and padded with delay or
+# clkbuf_2 cells at either corner where it is less than 0.3 ns (slow) or 0.15 ns
 # (fast) behind. The margins cover the estimates: on one database the
 # global route's parasitics put bank 2 0.275 ns behind at slow and the
 # placement's 0.057 ns before.
@@ -11,6 +11,7 @@ source [file join [file dirname [info script]] bank_clock.tcl]
 set trim_remove [expr {$::env(CORNERS) eq "slow"}]
 set trim_margin [expr {$trim_remove ? 0.3 : 0.15}]
 set trim_fast_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
+set trim_delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s15_1]
 set block [ord::get_db_block]
 
 proc trim_arrival { pin } {
@@ -82,13 +83,17 @@ foreach {bank port} {0 0 0 1 1 0 1 1 2 0 2 1 3 0 3 1 4 0 4 1 5 0 5 1 6 0 6 1 7 0
   }
 
   # pad
+  # A delay cell goes in where the pin is more than 0.25 ns short of the
+  # margin: on the global route of run gila_tpg-route-15 one pin came
+  # 0.673 ns before its registers, beyond three clkbuf_2.
   set pads 0
-  while {$behind < $trim_margin && $pads < 3} {
+  while {$behind < $trim_margin && $pads < 6} {
     set index 1
     while {[$block findInst "${name}_pad$index"] ne "NULL"} {
       incr index
     }
-    set pad [odb::dbInst_create $block $trim_fast_master ${name}_pad$index]
+    set pad_master [expr {$trim_margin - $behind > 0.25 ? $trim_delay_master : $trim_fast_master}]
+    set pad [odb::dbInst_create $block $pad_master ${name}_pad$index]
     set pad_net [odb::dbNet_create $block ${name}_pad${index}_net]
     $pad_net setSigType CLOCK
     $pad setLocation {*}[$driver getLocation]
@@ -103,13 +108,13 @@ foreach {bank port} {0 0 0 1 1 0 1 1 2 0 2 1 3 0 3 1 4 0 4 1 5 0 5 1 6 0 6 1 7 0
     parasitics
     set behind [port_behind $bank $port]
   }
-  puts [format "bank trim %s: bank %d port %d, %d delay cells taken out, %d made faster, %d clkbuf_2 added, clock pin %.3f ns behind the read registers, %.3f before" \
+  puts [format "bank trim %s: bank %d port %d, %d delay cells taken out, %d made faster, %d cells added, clock pin %.3f ns behind the read registers, %.3f before" \
     $::env(CORNERS) $bank $port $removed $swapped $pads $behind $first]
   if {$behind < 0.0} {
     utl::error FLW 844 "bank $bank port $port is clocked [format %.3f [expr {-$behind}]] ns before a read register"
   }
   if {$behind < $trim_margin} {
-    utl::warn FLW 845 "bank $bank port $port is only [format %.3f $behind] ns behind its read registers after three clkbuf_2"
+    utl::warn FLW 845 "bank $bank port $port is only [format %.3f $behind] ns behind its read registers after six added cells"
   }
 }
 puts "bank trim $::env(CORNERS): $trimmed delay cells taken out or made faster, $added added"

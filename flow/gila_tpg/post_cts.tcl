@@ -139,33 +139,54 @@ set driver_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 
 source [file join [file dirname [info script]] bank_clock.tcl]
 
+# the read clock gate above a register's clock pin, through the tree's
+# buffers
+proc read_gate_of { pin } {
+  set iterm [sta::sta_to_db_pin $pin]
+  while {1} {
+    if {[$iterm getNet] eq "NULL"} {
+      return NULL
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {[regexp {^u_read\d+/u_read_[ab]_gate/u_cell} [$inst getName]]} {
+      return $inst
+    }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      return NULL
+    }
+  }
+}
+
 # One driver and delay chain for each clock pin, from the read clock gate
-# nearest the pin. The pins stand at opposite corners of the macro, and one
-# driver at the read gate for both was routed round the bank in 2.9 mm on
-# bank 3, which read 1.956 ns of slew at the slow corner against the 1 ns
-# limit (run gila_tpg-signoff-04).
+# of the port's latest read register, so that the pin and that register
+# share the tree down to the gate. The pins stand at opposite corners of the
+# macro, and one driver at the read gate for both was routed round bank 3
+# in 2.9 mm and read 1.956 ns of slew at the slow corner against the 1 ns
+# limit (run gila_tpg-signoff-04). Taken from the gate nearest the pin, a
+# chain came 0.673 ns before its registers on the global route, from
+# 0.095 ns after them with placement parasitics (run gila_tpg-route-15).
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $bank_master} {
     continue
   }
   regexp {u_bank(\d+)} [$inst getName] -> bank
   foreach port {0 1} {
-    lassign [[$inst findITerm clk$port] getAvgXY] found pin_x pin_y
+    set latest {}
     set gate NULL
-    set nearest {}
-    foreach candidate [$block getInsts] {
-      if {![regexp "^u_read$bank/u_read_\[ab\]_gate/u_cell" [$candidate getName]]} {
-        continue
-      }
-      lassign [$candidate getLocation] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$nearest eq {} || $distance < $nearest} {
-        set nearest $distance
-        set gate $candidate
+    foreach pin [bank_read_registers $bank $port] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$latest eq {} || $arrival > $latest} {
+        set latest $arrival
+        set gate [read_gate_of $pin]
       }
     }
     if {$gate eq "NULL"} {
-      utl::error FLW 830 "no read clock gate for bank $bank"
+      utl::error FLW 830 "no read clock gate above the read registers of bank $bank port $port"
     }
     set leaf [[$gate findITerm CLK] getNet]
     set location [$gate getLocation]
