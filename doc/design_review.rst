@@ -4,7 +4,7 @@ Gila-TPG design review
 The plan was reviewed twice against the requirements by working concrete
 cases through it (R1 to R10 in the first review, R11 to R14 in the second, R15 found while
 the RTL was written, R16 and R20 found by the first global routes of the top, R17 to R19 in
-the review of the fix of R16, and R21 to R25 found by the top's routes and
+the review of the fix of R16, and R21 to R26 found by the top's routes and
 sign-off runs),
 and every fault found is listed below with the fix that the Gila-TPG
 specification now carries and the test or run that covers it.
@@ -345,3 +345,24 @@ specification now carries and the test or run that covers it.
        estimated-view read misses from 13 to 11 on that database) and
        ``scripts/sram_read_window.sh clock`` on the routed layout, not yet
        run on a route with the trim
+   * - R26
+     - One clock driver at the read clock gate drove both clock pins of a
+       bank, which stand at opposite corners of the macro. The net was
+       routed round bank 3 in 2.9 mm and read 1.956 ns of slew at the slow
+       corner against the 1.0 ns limit (run ``gila_tpg-signoff-04``). A
+       buffer beside each pin kept the long wire in front of it, and a
+       chain from the gate nearest each pin came 0.673 ns before its read
+       registers on the global route (run ``gila_tpg-route-15``), because a
+       port's two gate copies stand close together while their leaves
+       arrive up to 2.1 ns apart.
+     - medium
+     - Each clock pin has its own driver and delay chain, fed from the gate
+       of its port's latest read register, and the trim on the global route
+       pads with delay cells where a pin is more than 0.25 ns short
+       (Top-level floorplan, section Clock tree). The first two versions
+       each had an independent review against R11 and R25, which found the
+       long wire and the choice of gate; the review of the present version
+       is open. The trim at fast adds delay that the slow corner also sees,
+       which costs read window.
+     - run ``gila_tpg-route-16`` (clock tree: every port 0.016 to
+       0.339 ns behind at slow) and its sign-off

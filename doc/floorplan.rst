@@ -321,11 +321,15 @@ in order:
   because on a leaf its registers came a gate and a subtree late (Gila-TPG
   design review, item R23).
 - It gives each bank clock pin a ``clkbuf_16`` of its own, fed from the
-  clock net of the read clock gate nearest the pin through up to eight
-  ``clkdlybuf4s15_1`` delay cells, until the pin is no earlier than the
-  latest of the 64 read registers that its port's ``dout`` pins reach at the
-  slow corner, and warns (``FLW-0831``) for a port that is still clocked
-  before them. The two pins stand at opposite corners of the macro. One
+  clock net of the read clock gate above the latest of the 64 read
+  registers that its port's ``dout`` pins reach, through up to eight
+  ``clkdlybuf4s15_1`` delay cells, until the pin is no earlier than that
+  register at the slow corner, and warns (``FLW-0831``) for a port that is
+  still clocked before it. Taken from the gate nearest the pin, one chain
+  read 0.095 ns behind its registers with placement parasitics and
+  0.673 ns before them on the global route (run ``gila_tpg-route-15``),
+  because the two copies of a port's gates stand near each other but their
+  leaves arrive up to 2.1 ns apart. The two pins stand at opposite corners of the macro. One
   driver for both, at the read gate, was routed round bank 3 in 2.9 mm and
   read 1.956 ns of slew at the slow corner against the 1.0 ns limit (run
   ``gila_tpg-signoff-04``). With a driver for each pin the estimated slew at
@@ -357,8 +361,9 @@ port is held to the 64 registers that its ``dout`` pins reach, against its
 own clock pin (``flow/gila_tpg/bank_clock.tcl``, shared with the clock-tree
 stage). At the slow corner the last delay cell is taken out, or made a
 ``clkbuf_2``, while the pin stays 0.3 ns behind; at either corner up to
-three ``clkbuf_2`` go ahead of the driver of a pin less than 0.3 ns (slow)
-or 0.15 ns (fast) behind, and the order is checked again after the
+six cells go ahead of the driver of a pin less than 0.3 ns (slow) or
+0.15 ns (fast) behind, a ``clkdlybuf4s15_1`` while the pin is more than
+0.25 ns short and a ``clkbuf_2`` after that, and the order is checked again after the
 incremental route. The margins cover the parasitic estimates, which
 disagreed by more than 0.3 ns on bank 2. On the global route of run
 ``gila_tpg-route-13`` the trim brought the banks from 0.26 to 1.40 ns to

@@ -419,7 +419,7 @@ The banks are ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. Their read data
 settles after the falling edge of ``clk`` and is held only until just after
 the next rising edge, where the read registers beside the dout pins capture
 it. Each bank clock pin is driven from the leaf that feeds the read clock
-gate nearest it, through a buffer of its own and delay cells that bring it
+gate of its port's latest read register, through a buffer of its own and delay cells that bring it
 level with or just after the latest read register of its port at the slow
 corner.
 

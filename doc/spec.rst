@@ -482,7 +482,8 @@ of it. After the tree is built, each copy is moved to the nearby tree net
 that brings its registers closest to the core registers' mean arrival,
 because registers on port paths must lie within 500 ps of that mean. The
 bank's clock pins are left off the tree while it is built. Each pin is
-then driven from the tree net of the bank's read clock gate nearest it,
+then driven from the tree net of the read clock gate above its port's
+latest read register,
 through a buffer of its own and as many delay cells as bring it level with
 or just after the latest read register of its port at the slow corner. The partitions' clock pins are
 balanced, with the partition's own insertion delay from its timing view,

@@ -91,11 +91,23 @@ On ``route-13``'s placement, one clock driver for each bank pin, fed from
 the read clock gate nearest the pin, puts the estimated slew at the slow
 corner at 0.13 to 0.21 ns on the 16 bank clock pins, against 0.43 to 0.46 ns
 for one driver at the read gate for both pins, which routed round the bank
-in 2.9 mm on bank 3 and read 1.956 ns in sign-off. The trim on the global
-route then held every pin 0.30 to 0.48 ns behind its read registers at slow
-and 0.15 to 0.23 ns at fast (placement parasitics). A first version with a
-buffer beside each pin kept the long wire from the driver, and was
-replaced.
+in 2.9 mm on bank 3 and read 1.956 ns in sign-off. The trim's sessions,
+run on that clock-tree database with placement parasitics (not on a global
+route), each from the clock-tree database, held every pin 0.30 to 0.48 ns
+behind its read registers at slow and 0.15 to 0.23 ns at fast. Run in the
+flow's order, the fast session after the slow one, the fast pads put the
+pins 0.43 to 0.75 ns behind at slow, which the read window loses. A first
+version with a buffer beside each pin kept the long wire from the driver,
+and was replaced.
+
+The gate nearest the pin proved the wrong source. A port's registers hang
+on two gate copies that stand close together but whose leaves arrive up to
+2.1 ns apart, and in run ``gila_tpg-route-15`` the chain of bank 0 port 1,
+0.095 ns behind its registers with placement parasitics, came 0.673 ns
+before them on the global route, beyond the trim's three ``clkbuf_2``
+(``FLW-0844``). Each chain now starts at the gate of its port's latest read
+register, and the trim pads with delay cells where a pin is more than
+0.25 ns short.
 
 Not checked
 -----------
