@@ -455,11 +455,12 @@ the band beside the exit channel, ``met1`` and ``met2`` shorts and spacing
 among the cells (run record ``route-12``).
 
 Timing repair on the routed database (``make gila_tpg-eco``,
-``flow/gila_tpg/eco.sh``) is outside the chain to the final stage. It copies
+``flow/gila_tpg/eco.sh``) runs between detailed routing and the final
+stage, a session at the slow corner and one at the fast corner. It copies
 every signal wire before each extraction and puts the copy back afterwards,
 because the extraction rewrites wires that the detailed router then reads
 as diagonals (``DRT-1010``, run record ``eco-02``), and it counts antennas
-without repairing them. It has run on a change of six cells only.
+without repairing them.
 
 Pins
 ----

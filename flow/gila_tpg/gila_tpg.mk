@@ -32,7 +32,7 @@ gila_tpg_cts_inputs := flow/common/padding.tcl flow/gila_tpg/regions.tcl flow/gi
 gila_tpg_route_after := grt
 gila_tpg_route_inputs := flow/gila_tpg/route.mk
 gila_tpg_final_inputs :=
-gila_tpg_final_after := route
+gila_tpg_final_after := eco
 
 # timing repair after the clock tree and on the global route, one corner
 # and mode a session
@@ -45,10 +45,8 @@ gila_tpg-hold: gila_tpg-cts
 gila_tpg-grt: gila_tpg-hold
 	$(STAGE) gila_tpg grt hold flow/gila_tpg/global_route.tcl flow/gila_tpg/regions.tcl $(gila_tpg_repair_inputs)
 
-# Timing repair on the routed database, one corner a session. It is not in
-# the chain to the final stage yet: the detailed router's refusal of its own
-# wires came from the extraction (run record eco-02), and the stage has been
-# run on a small change only.
+# Timing repair on the routed database, one corner a session, ahead of the
+# final stage.
 .PHONY: gila_tpg-eco
 gila_tpg-eco: gila_tpg-route
 	$(STAGE) gila_tpg eco route flow/gila_tpg/eco.sh flow/gila_tpg/eco.tcl constraints/gila_tpg/func.sdc constraints/gila_tpg/clocks.sdc constraints/gila_tpg/interface.sdc
