@@ -46,8 +46,9 @@ gila_tpg-grt: gila_tpg-hold
 	$(STAGE) gila_tpg grt hold flow/gila_tpg/global_route.tcl flow/gila_tpg/regions.tcl $(gila_tpg_repair_inputs)
 
 # Timing repair on the routed database, one corner a session, ahead of the
-# final stage.
+# final stage. Its detailed route ends where the route stage's does.
 .PHONY: gila_tpg-eco
+gila_tpg-eco: export DETAILED_ROUTE_END_ITERATION := 14
 gila_tpg-eco: gila_tpg-route
 	$(STAGE) gila_tpg eco route flow/gila_tpg/eco.sh flow/gila_tpg/eco.tcl constraints/gila_tpg/func.sdc constraints/gila_tpg/clocks.sdc constraints/gila_tpg/interface.sdc
 gila_tpg_abstract_stage := final
