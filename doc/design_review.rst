@@ -308,8 +308,12 @@ specification now carries and the test or run that covers it.
      - medium
      - After the tree, each read clock gate is moved to the nearby tree net
        that brings its registers closest to the core's mean arrival, and
-       each bank is then clocked through finer delay cells until it is no
-       earlier than its latest read register, which keeps R11's order.
+       each bank clock pin is then clocked through delay cells until it is
+       no earlier than its port's latest read register, which keeps R11's
+       order (R26). Each gate copy is moved on its own, so a port's two
+       copies can arrive far apart (``read_a`` at 4.04 ns and ``read_b`` at
+       6.74 ns on bank 2 port 1 at slow, run ``gila_tpg-route-16``), and
+       the earlier half loses that time from its read window.
      - the clock-tree stage (read registers' means within +0.39 and -0.15 ns
        of the core's, latest within 0.79 ns, with placement parasitics) and
        the sign-off clocks check of run ``gila_tpg-signoff-04``
@@ -358,11 +362,16 @@ specification now carries and the test or run that covers it.
      - medium
      - Each clock pin has its own driver and delay chain, fed from the gate
        of its port's latest read register, and the trim on the global route
-       pads with delay cells where a pin is more than 0.25 ns short
-       (Top-level floorplan, section Clock tree). The first two versions
+       pads with a delay cell where a pin is more than 0.25 ns short and with
+       ``clkbuf_2`` cells after that (Top-level floorplan, section Clock
+       tree). A fast margin of 0.15 ns is about 0.43 ns at slow, so the
+       fast session decides most chains: in run ``gila_tpg-route-16`` it
+       added 14 ``clkbuf_2`` on 13 of the 16 pins, which then stood 0.43 to
+       0.60 ns after their registers at slow. The first two versions
        each had an independent review against R11 and R25, which found the
        long wire and the choice of gate; the review of the present version
        is open. The trim at fast adds delay that the slow corner also sees,
        which costs read window.
-     - run ``gila_tpg-route-16`` (clock tree: every port 0.016 to
-       0.339 ns behind at slow) and its sign-off
+     - run ``gila_tpg-route-16`` (every pin after its port's latest
+       register at both corners on the global route,
+       ``scripts/sram_read_window.sh clock``) and its sign-off

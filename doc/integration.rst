@@ -418,10 +418,12 @@ SRAM banks
 The banks are ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. Their read data
 settles after the falling edge of ``clk`` and is held only until just after
 the next rising edge, where the read registers beside the dout pins capture
-it. Each bank clock pin is driven from the leaf that feeds the read clock
-gate of its port's latest read register, through a buffer of its own and delay cells that bring it
-level with or just after the latest read register of its port at the slow
-corner.
+it. Each bank clock pin is driven from the tree net that feeds the read
+clock gate above its port's latest read register, through a buffer of its
+own and a chain of delay cells, which comes at least 0.3 ns after that
+register at the slow corner and 0.15 ns after it at the fast corner. On the
+global route of run ``gila_tpg-route-16`` the pins stand 0.43 to 0.60 ns
+after their latest read registers at slow.
 
 The kit has a typical view of the macro only. Sign-off times the banks on
 that view with a 10% derate, early and late, which the SDC sets on the

@@ -482,10 +482,12 @@ of it. After the tree is built, each copy is moved to the nearby tree net
 that brings its registers closest to the core registers' mean arrival,
 because registers on port paths must lie within 500 ps of that mean. The
 bank's clock pins are left off the tree while it is built. Each pin is
-then driven from the tree net of the read clock gate above its port's
-latest read register,
-through a buffer of its own and as many delay cells as bring it level with
-or just after the latest read register of its port at the slow corner. The partitions' clock pins are
+then driven from the tree net that feeds the read clock gate above its
+port's latest read register, through a buffer of its own and a chain of
+delay cells. The chain is set on the global route so that the pin comes at
+least 0.3 ns after that register at the slow corner and 0.15 ns after it at
+the fast corner, and the fast margin, about 0.43 ns at slow, decides most
+chains. The partitions' clock pins are
 balanced, with the partition's own insertion delay from its timing view,
 against the slot registers in the strips. The AXI clock gate stands on a
 leaf of the tree like a core register, with no delay buffer ahead of it.

@@ -77,6 +77,10 @@ foreach bank $banks {
       set count 0
       foreach end $ends {
         set cell [get_cells -of_objects $end]
+        # antenna diodes from the repair after global routing
+        if {[get_property $cell ref_name] eq "sky130_fd_sc_hd__diode_2"} {
+          continue
+        }
         set clock_pins [get_pins -of_objects $cell -filter "is_register_clock == 1"]
         if {[llength $clock_pins] != 1} {
           stop "[get_full_name $pin] reaches [get_full_name $end], which is not a register data pin"
