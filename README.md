@@ -9,7 +9,7 @@ The top level `gila_tpg` is an L-shaped block with the eight banks around
 the crossbar band, and four instances of the hardened partition `tower_pair`
 form the primitives. The partition is signed off; the top is not.
 
-![top level, cells of the routed database of run gila_tpg-route-13 (crossbar blue, link inputs orange, read logic green)](runs/gila_tpg/route-13.png)
+![top level, cells of the routed database of run gila_tpg-route-16 (crossbar blue, link inputs orange, read logic green)](runs/gila_tpg/route-16.png)
 
 ## Targets and results
 
@@ -50,30 +50,21 @@ from the routed top's arrivals (`runs/tower_pair/signoff-06.rst`).
 The top is not signed off, and its route is not clean. The crossbar stays
 compact beside the exit channel: spreading its slices over the whole exit
 channel added 18% of wire and overflowed by 7,532 gcell edges against 240
-(run record `route-11`). The table read word now comes back down the band
-one bank row at a time (design review R22), and each read clock gate is
-moved up the tree so that its registers meet the core's mean clock arrival
-(R23). Setup, slew and hold are repaired on the global route, one corner
-and mode a session. Detailed routing has not reached zero violations on the
-top: run `route-12b` stood at 5,976 after iteration 10 and was stopped
-without a database, and run `route-13`, built with one site of padding in
-every legalization (trial `pad-02`), ended after iteration 14 with 3,005,
-with the antenna repair held back until the route is clean (run records
-`route-12` and `route-13`). Its final stage stopped on one cell whose supply
-pin is not joined to `VDD`, so its GDS was merged by hand. The violations
-gather in two places, the first rows of the exit channel above bank 3 and
-the output stage's cells under `u_pair2`'s `tp_data` pins, and the global
-route does not see them. Each bank's clock delay chain is now set again
-after the repairs on the global route (design review R25, trial `trim-01`),
-which route-13 was built without; the committed flow with it runs from the
-clock tree through the repair on the global route and starts detailed
-routing where route-13 did (trial `route-14`).
-
-The routed database can be repaired by the ECO stage (`make gila_tpg-eco`):
-the detailed router's refusal of its own wires (DRT-1010) came from the
-extraction, which rewrote them, and the stage now keeps them (run record
-`eco-02`). It is not in the chain yet, because it has run on a small change
-only.
+(run record `route-11`). With the repair buffers after placement set at a
+slew margin of 20% in place of 50% (5,534 buffers against 8,852, most of
+them in the crossbar's region), the global route has no overflow, with the
+clock nets on the tree's non-default rules, the flow's own global-route
+procedure and its antenna repair after global routing (run records
+`slew-01` and `route-16`). Each bank clock pin has its own driver and delay
+chain from the read clock gate of its port's latest read register, set
+again on the global route (design review R26). Setup, slew and hold are
+repaired on the global route, one corner and mode a session. The repair on
+the routed database (`make gila_tpg-eco`) now stands before the final
+stage; run `route-16` was started before it joined the chain. Detailed routing of run `route-16` reached
+1,489 violations after iteration 14, against 3,005 for run `route-13`,
+in 3 h 36 min at 11 threads (run record `route-16`); the violations gather
+where the exit channel meets the band and along its south edge, `met1`
+shorts among the crossbar slices' own nets.
 
 The project's own checks are written and were each seen to fail on a bad
 input: the scan shift simulation (`scripts/scan_shift.sh`), the four-state
@@ -113,11 +104,11 @@ ends with a line that counts the steps passed and failed.
 writes its views from the routed layout, one corner a session, and
 `make gila_tpg-final` builds the top, with hold repaired after the clock
 tree (`gila_tpg-hold`) and setup, slew and hold repaired on the global route
-(`gila_tpg-grt`), one corner and mode a session. The repair on the routed
-database (`make gila_tpg-eco`) is outside that chain. Each stage runs again
-only when the
-content of its inputs changes. `make signoff` rebuilds both levels from an
-empty build folder and runs `signoff` and the project's checks, and
+(`gila_tpg-grt`), one corner and mode a session, and setup and hold
+repaired again on the routed database (`gila_tpg-eco`). Each stage runs
+again only when the content of its inputs changes. `make signoff` rebuilds both levels from an
+empty build folder, runs `signoff` at both levels with `--record` and the
+project's checks, and prints each step's time, and
 `make handoff` writes the hand-off views (GDS, LEF, Liberty at three
 corners, netlists, SPEF, SDC and the pin order) into `build/handoff`.
 
