@@ -1,0 +1,86 @@
+Sign-off of route-16 (gila_tpg-signoff-05)
+==========================================
+
+``signoff run signoff/gila_tpg.toml -j 14 --record`` at commit ``11d1010``
+read the routed database of run ``gila_tpg-route-16`` (1,489
+detailed-routing violations, antennas repaired after global routing) and
+its GDS, with the partition of ``tower_pair-signoff-06``. It took 18
+minutes. The top is not signed off.
+
+.. code-block:: text
+
+   SIGNOFF FAIL gila_tpg (not signed off): 23 passed; failed: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``signoff-04`` (``route-13``)
+     - ``signoff-05`` (``route-16``)
+   * - checks passed
+     - 21
+     - 23 (grid and IR now pass)
+   * - setup at ss, ``func``
+     - -0.687 ns (26 endpoints)
+     - -0.782 ns (2 endpoints)
+   * - hold, worst corner
+     - -0.039 ns at ff (10 endpoints)
+     - -0.072 ns at tt (16 endpoints)
+   * - slew misses at ss
+     - 30 pins, worst ``u_bank3/u_sram/clk0`` 1.956 ns
+     - 579 pins, worst ``u_bank1/wire2952/A`` 2.022 ns
+   * - port skew at ss
+     - 0.990 ns (456 of 588)
+     - 0.894 ns (391 of 588)
+   * - clock-pin slew at tt
+     - 290 ps (40 pins)
+     - 210 ps (32 pins)
+   * - antenna nets
+     - 1,057
+     - 454
+   * - DRC markers
+     - 470
+     - 272
+   * - LVS shorts
+     - 138
+     - 109
+   * - static IR drop
+     - not computed (grid in two pieces)
+     - 0.047% on the top
+   * - power
+     - 225.6 mW
+     - 220.9 mW
+   * - bank latency, gate level
+     - 7 cycles
+     - 7 cycles
+
+The setup miss is a reset path into the partitions. ``u_clock_reset/core_hold``
+(on the AXI clock's gated tree) reaches ``u_pair1/rst_n`` through two hold
+buffers that the repair on the global route put in (``hold6244`` and
+``hold6245``, ``dlygate4sd3_1``, 1.15 and 1.29 ns at ss) and a chain of
+wire buffers to the inverter ``_05_``:
+
+.. code-block:: text
+
+   Startpoint: u_clock_reset/core_hold$_DFF_P_
+   Endpoint: u_pair1 (rising edge-triggered flip-flop clocked by clk)
+     3  11.2309  0.1842  0.7744  6.9709 ^ u_clock_reset/core_hold$_DFF_P_/Q (sdfxtp_1)
+     1   3.5840  0.1015  1.1533  8.1242 ^ u_clock_reset/hold6244/X (dlygate4sd3_1)
+     1   8.4823  0.1604  1.2859  9.5059 v u_clock_reset/hold6245/X (dlygate4sd3_1)
+     2 171.2412  0.2221  0.5314 14.0281 v _05_/Y (inv_12)
+                                       -0.7822   slack (VIOLATED)
+
+The slew misses sit on the bank address nets behind hold buffers, where a
+``dlygate4sd3_1`` drives a long wire (``u_bank1/hold8118``: 135.9 fF
+against 100.7 fF). The LVS report names ``VDD`` and ``VSS`` together at
+the body pins of ``_05_`` (2,287.35 um, 183.60 um), under ``u_pair2``, the
+place of route-13's short too; its cause was not found in this run. The
+other shorts and the DRC markers lie where the router left its
+violations. The repair on the routed database (``gila_tpg-eco``) has not
+run on this layout.
+
+On the same layout, with sign-off's parasitics, the project's checks gave:
+scan shift, four-state simulation, the banks' clock order, the targets
+(IR 0.054% on VDD, 82,312 cells as placed) and the floorplan check pass;
+the read path on the estimated slow view fails on 14 of 16 bank ports,
+worst -3.687 ns on bank 2 port 1.

@@ -18,25 +18,25 @@ form the primitives. The partition is signed off; the top is not.
 | sign-off of the partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks, with port budgets from the routed top's arrivals and views written per corner with sign-off's extraction; the release bars pass too (29 checks, the outline goal among them) | `tower_pair-signoff-06` (6fc19a3), `tower_pair-release-02` (7467422) |
 | core clock, slow corner, partition | 12.475 ns | +0.072 ns setup, +0.077 ns hold at sign-off on the routed layout | same |
 | partition outline | 312,000 um2 | 650 x 480 um, 312,000 um2 | same |
-| core clock, slow corner, top | 12.475 ns | setup -0.687 ns at sign-off on the routed layout (26 of 9,890 endpoints), +0.048 ns after repair on the global route | `gila_tpg-signoff-04`, `gila_tpg-route-13` |
-| top routing | no overflow, no DRC | not clean: run `gila_tpg-route-13` (one site of padding in every legalization) overflows by 170 gcell edges, and its detailed routing fell from 116,656 violations after iteration 0 to 3,005 after iteration 14, in 5 h 18 min at 11 threads, three quarters of them in the exit channel east of the band | `gila_tpg-route-13` (fe449ae) |
-| top GDS and sign-off | SIGNOFF PASS | not signed off: on route-13's GDS setup -0.687 ns (26 endpoints) and hold -0.039 ns (10) at ss and ff, bank clock-pin slew 1.956 ns at ss, port skew 0.990 ns, 1,057 antenna nets, 2,833 routing markers, 470 DRC markers, 138 LVS shorts, one cell cut off the grid (SIGNOFF FAIL, 21 checks pass) | `gila_tpg-signoff-04` (5344b51) |
+| core clock, slow corner, top | 12.475 ns | setup -0.782 ns at sign-off on the routed layout (2 of 9,890 endpoints, a reset path into `u_pair1`), +0.116 ns after repair on the global route | `gila_tpg-signoff-05`, `gila_tpg-route-16` |
+| top routing | no overflow, no DRC | global route with no overflow; detailed routing not clean: 105,070 violations after iteration 0, 1,489 after iteration 14, in 3 h 36 min at 11 threads, where the exit channel meets the band and along its south edge | `gila_tpg-route-16` (b834325) |
+| top GDS and sign-off | SIGNOFF PASS | not signed off: on route-16's GDS setup -0.782 ns (2 endpoints) at ss, hold -0.072 ns (16) at tt, port skew 0.894 ns, clock-pin slew 210 ps at tt, 579 slew misses at ss, 454 antenna nets, 1,382 routing markers, 272 DRC markers, 109 LVS shorts (SIGNOFF FAIL, 23 checks pass, grid and IR among them) | `gila_tpg-signoff-05` (b834325) |
 | top outline | 7,447,500 um2 | the L in its 3376 x 2206 um bounding box | floorplan |
-| bank access latency | 7 core cycles on every route | 7 on all 1,024 source-to-slot routes, RTL and gate-level on the final netlist of route-13 (four runs) | `gila_tpg-signoff-04` (5344b51) |
+| bank access latency | 7 core cycles on every route | 7 on all 1,024 source-to-slot routes, RTL and gate-level on the final netlist of route-16 | `gila_tpg-signoff-05` (b834325) |
 | throughput | 2 core cycles per crossing | 2.0 | bench run `workload` (2a81f4e) |
 | partition size | near 14,000 cells | 13,056 synthesized | `tower_pair-signoff-06` |
-| top size | about 18,000 cells | 21,073 synthesized (12 of them macros) | synthesis of `gila_tpg-route-13` |
+| top size | about 18,000 cells | 21,061 synthesized | synthesis of `gila_tpg-route-15` |
 | partition starting utilization | 52% | 52.5% synthesized, 57.2% with scan flops | `scripts/check_targets.tcl` |
 | plain channels between partitions | at most 40 um | 39.94 and 40.00 um | `scripts/check_targets.tcl` on `gila_tpg-place-04` |
-| static IR drop | 3% per rail over both levels | 0.055% (VDD: partition 0.008%, top 0.047%), 0.054% (VSS), with every top strap an ideal source | `scripts/check_targets.tcl` on `gila_tpg-signoff-03` |
-| DRC, LVS, antennas | clean | partition clean at sign-off; top not clean (138 LVS shorts, 1,057 antenna nets) | `tower_pair-signoff-06`, `gila_tpg-signoff-04` |
+| static IR drop | 3% per rail over both levels | 0.054% (VDD: partition 0.008%, top 0.047%), 0.055% (VSS), with every top strap an ideal source | `scripts/check_targets.tcl` on `gila_tpg-signoff-05` |
+| DRC, LVS, antennas | clean | partition clean at sign-off; top not clean (272 DRC markers, 109 LVS shorts, 454 antenna nets) | `tower_pair-signoff-06`, `gila_tpg-signoff-05` |
 
 Figures of the top rest on the banks' typical-only view and are estimates.
 Sign-off times the banks on the kit's typical view with a 10% derate. The
 project's slow view, characterized from the macro's netlist, misses the
-read path on 15 of the 16 bank ports, worst by 2.684 ns on bank 3 port 1,
-on the routed layout of run `gila_tpg-route-13` with its SPEF (pending row
-`sram-read-window`).
+read path on 14 of the 16 bank ports, worst by 3.687 ns on bank 2 port 1,
+on the routed layout of run `gila_tpg-route-16` with sign-off's SPEF
+(pending row `sram-read-window`).
 The RTL changed after its freeze at commit `2a81f4e` only in the table read
 return (design review R22, commit b97c450), for the band's wiring.
 
@@ -71,13 +71,13 @@ input: the scan shift simulation (`scripts/scan_shift.sh`), the four-state
 simulation (`scripts/four_state.sh`), flat timing across the hierarchy
 (`scripts/flat_timing.sh`), the targets that sign-off does not measure
 (`scripts/check_targets.tcl`) and the SRAM read window
-(`scripts/sram_read_window.sh`). On the routed top of run `route-13`
-scan shift and the banks' clock order pass; flat timing and the targets
-were last run on route-10 (run `signoff-03`), where the targets passed and
-flat timing failed with the top. `make signoff` has not yet been run end to
-end from an empty build folder, and no release has been made: the only
-routed top databases are those of route-10, from before the table read
-return, and of route-13, which is not clean. Every open item is listed in
+(`scripts/sram_read_window.sh`). On the routed top of run `route-16`, with
+sign-off's parasitics of run `gila_tpg-signoff-05`, scan shift, four-state
+simulation, the banks' clock order, the targets and the floorplan check
+pass, and the read path on the estimated slow view fails on 14 of 16 bank
+ports. `make signoff` has not yet been run end to end from an empty build
+folder, and no release has been made: the best routed top database is that
+of route-16, which is not clean. Every open item is listed in
 `signoff/pending`.
 
 ## Tools
