@@ -1,7 +1,7 @@
 Sign-off of route-16 (gila_tpg-signoff-05)
 ==========================================
 
-``signoff run signoff/gila_tpg.toml -j 14 --record`` at commit ``11d1010``
+``signoff run signoff/gila_tpg.toml -j 14 --record`` at commit ``00342f5``
 read the routed database of run ``gila_tpg-route-16`` (1,489
 detailed-routing violations, antennas repaired after global routing) and
 its GDS, with the partition of ``tower_pair-signoff-06``. It took 18
