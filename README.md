@@ -20,9 +20,9 @@ form the primitives. The partition is signed off; the top is not.
 | partition outline | 312,000 um2 | 650 x 480 um, 312,000 um2 | same |
 | core clock, slow corner, top | 12.475 ns | setup -0.782 ns at sign-off on the routed layout (2 of 9,890 endpoints, a reset path into `u_pair1`), +0.116 ns after repair on the global route | `gila_tpg-signoff-05`, `gila_tpg-route-16` |
 | top routing | no overflow, no DRC | global route with no overflow; detailed routing not clean: 105,070 violations after iteration 0, 1,489 after iteration 14, in 3 h 36 min at 11 threads, where the exit channel meets the band and along its south edge | `gila_tpg-route-16` (b834325) |
-| top GDS and sign-off | SIGNOFF PASS | not signed off: on route-16's GDS setup -0.782 ns (2 endpoints) at ss, hold -0.072 ns (16) at tt, port skew 0.894 ns, clock-pin slew 210 ps at tt, 579 slew misses at ss, 454 antenna nets, 1,382 routing markers, 272 DRC markers, 109 LVS shorts (SIGNOFF FAIL, 23 checks pass, grid and IR among them) | `gila_tpg-signoff-05` (b834325) |
+| top GDS and sign-off | SIGNOFF PASS | not signed off: on route-16's GDS setup -0.782 ns (2 endpoints) at ss, hold -0.072 ns (16) at tt, port skew 0.894 ns, clock-pin slew 210 ps at tt, 579 slew misses at ss, 454 antenna nets, 1,382 routing markers, 272 DRC markers, 109 LVS shorts (SIGNOFF FAIL, 23 checks pass, grid and IR among them) | `gila_tpg-signoff-05` (00342f5) |
 | top outline | 7,447,500 um2 | the L in its 3376 x 2206 um bounding box | floorplan |
-| bank access latency | 7 core cycles on every route | 7 on all 1,024 source-to-slot routes, RTL and gate-level on the final netlist of route-16 | `gila_tpg-signoff-05` (b834325) |
+| bank access latency | 7 core cycles on every route | 7 on all 1,024 source-to-slot routes, RTL and gate-level on the final netlist of route-16 | `gila_tpg-signoff-05` (00342f5) |
 | throughput | 2 core cycles per crossing | 2.0 | bench run `workload` (2a81f4e) |
 | partition size | near 14,000 cells | 13,056 synthesized | `tower_pair-signoff-06` |
 | top size | about 18,000 cells | 21,061 synthesized | synthesis of `gila_tpg-route-15` |
