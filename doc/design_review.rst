@@ -366,8 +366,9 @@ specification now carries and the test or run that covers it.
        ``clkbuf_2`` cells after that (Top-level floorplan, section Clock
        tree). A fast margin of 0.15 ns is about 0.43 ns at slow, so the
        fast session decides most chains: in run ``gila_tpg-route-16`` it
-       added 14 ``clkbuf_2`` on 13 of the 16 pins, which then stood 0.43 to
-       0.60 ns after their registers at slow. The first two versions
+       added 14 ``clkbuf_2`` on 13 of the 16 pins, and on the routed layout
+       the pins stand 0.33 to 0.54 ns after their registers at slow and
+       0.12 to 0.20 ns at fast. The first two versions
        each had an independent review against R11 and R25, which found the
        long wire and the choice of gate; the review of the present version
        is open. The trim at fast adds delay that the slow corner also sees,

@@ -366,8 +366,9 @@ six cells go ahead of the driver of a pin less than 0.3 ns (slow) or
 0.25 ns short and a ``clkbuf_2`` after that, and the order is checked again after the
 incremental route. A fast margin of 0.15 ns is about 0.43 ns at slow, so the fast
 session sets most chains: on the global route of run ``gila_tpg-route-16``
-it added 14 ``clkbuf_2`` on 13 of the 16 pins, which then stood 0.43 to
-0.60 ns after their registers at slow, time that the read path loses. The margins cover the parasitic estimates, which
+it added 14 ``clkbuf_2`` on 13 of the 16 pins, and on the routed layout
+the pins stand 0.33 to 0.54 ns after their registers at slow and 0.12 to
+0.20 ns at fast, time that the read path loses. The margins cover the parasitic estimates, which
 disagreed by more than 0.3 ns on bank 2. On the global route of run
 ``gila_tpg-route-13`` the trim brought the banks from 0.26 to 1.40 ns to
 0.31 to 0.49 ns behind at slow, and the read ports that miss on the

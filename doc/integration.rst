@@ -9,10 +9,10 @@ and registers are given in the Gila-TPG interface description, and the port
 budgets are derived in Timing constraints.
 
 The partition is signed off (run ``tower_pair-signoff-06``, SIGNOFF PASS),
-and the views below were last written from its previous sign-off run
-``tower_pair-signoff-03``. The top is not signed off. Its views come from
-the route of run ``gila_tpg-route-10``, on which sign-off run
-``gila_tpg-signoff-03`` gave SIGNOFF FAIL (section Open items).
+and the same layout passed the release bars in run
+``tower_pair-release-02``. The top is not signed off. Its views come from
+the route of run ``gila_tpg-route-16``, on which sign-off run
+``gila_tpg-signoff-05`` gave SIGNOFF FAIL (section Open items).
 
 Hand-off views
 --------------
@@ -22,7 +22,12 @@ each level, with ``manifest.txt`` naming the commit, whether the working
 tree differed from it, and for every file its source, its run and its
 checksum. The script stops with a message when any input is missing, when
 a view is older than its database, or when the sign-off run did not read
-the layout being handed off.
+the layout being handed off. The views listed below were written at
+commit ``f0d3e06`` from a clean working tree. The manifest names sign-off
+run ``gila_tpg-signoff-05`` (SIGNOFF FAIL, commit ``00342f5``, no source
+changed since) for the top and ``tower_pair-signoff-06`` (SIGNOFF PASS,
+commit ``6fc19a3``, only the partition's testbench changed since) for the
+partition.
 
 .. list-table::
    :header-rows: 1
@@ -32,41 +37,41 @@ the layout being handed off.
      - Run
    * - ``gila_tpg.gds``
      - top layout with the banks and the partitions merged
-     - ``gila_tpg-route-10``
+     - ``gila_tpg-route-16``
    * - ``gila_tpg.lef``
      - abstract, with pins and supply straps, obstructed on ``nwell`` to
        ``met5`` over the L only
-     - ``gila_tpg-route-10``
+     - ``gila_tpg-route-16``
    * - ``gila_tpg_CORNER.lib``
      - timing view at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, one
        corner a session
-     - ``gila_tpg-route-10``
+     - ``gila_tpg-route-16``
    * - ``gila_tpg.v``
      - top netlist, partitions as instances
-     - ``gila_tpg-route-10``
+     - ``gila_tpg-route-16``
    * - ``gila_tpg_flat.v``
      - top netlist with the partition's module, so that every instance
        resolves to cells
-     - ``gila_tpg-route-10``
+     - ``gila_tpg-route-16``
    * - ``gila_tpg_CORNER.spef``
      - sign-off's extraction at each corner
-     - ``gila_tpg-signoff-03``
+     - ``gila_tpg-signoff-05``
    * - ``gila_tpg_MODE_CORNER.sdc``
      - constraints of ``func`` and ``shift`` as sign-off read them at each
        corner
-     - ``gila_tpg-signoff-03``
+     - ``gila_tpg-signoff-05``
    * - ``gila_tpg_pins.csv``
      - serializer-side pin order
-     - ``gila_tpg-route-10``
+     - ``gila_tpg-route-16``
    * - ``tower_pair.gds``, ``.lef``, ``_CORNER.lib``, ``.v``,
        ``_CORNER.spef``
      - the partition's layout, abstract, timing views, netlist and
        extraction
-     - ``tower_pair-signoff-03``
+     - ``tower_pair-signoff-06``
    * - ``tower_pair_MODE_CORNER.sdc``
      - the partition's constraints with its port budgets, ``func`` and
        ``shift``
-     - ``tower_pair-signoff-03``
+     - ``tower_pair-signoff-06``
 
 The netlists leave out taps, fill and decap cells and keep the antenna
 diodes, because the SPEF routes through them. The flat netlist keeps the
@@ -100,9 +105,10 @@ Outline and notch
 The block places no cell, strap or wire in the notch, and its database
 obstructs the notch on every layer. Cells and wires reach to within
 0.04 um of the notch's west edge. The nwell of the row ends reaches 0.15 um
-into the notch along its west edge (y 1400 to 2206 um) and up to 0.19 um
-past the west, east and north edges (GDS of run ``gila_tpg-route-10``), so
-the serializer's layout must keep its own well spacing from those edges.
+into the notch along its west edge (y 1400 to 2206 um), 0.19 um past the
+west edge, 0.13 um past the east edge and 0.11 um past the north edge (GDS
+of run ``gila_tpg-route-16``), so the serializer's layout must keep its own
+well spacing from those edges.
 
 Pins
 ----
@@ -139,7 +145,12 @@ Pins
 
 Pins on horizontal edges are 0.28 x 1.0 um and those on vertical edges
 1.0 x 0.3 um, each at the outline. Positions are those of the routed
-database of run ``gila_tpg-route-10``.
+database of run ``gila_tpg-route-16``, as its abstract gives them. In its
+GDS the full pin rectangle is drawn only on the pin layers (``met2.pin``
+and ``met3.pin``), and the drawn metal covers part of each pin, down to 5%
+of ``tp_data[10]``. On ``tp_valid`` it ends at x = 2035.5 um, 0.5 um short
+of the notch. The chip's wiring must therefore be checked to reach the
+drawn metal and not only the pin shape.
 
 Serializer-side pin order
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -154,9 +165,10 @@ prompt, EF[5:0]} (Gila-TPG specification, sections Tower arithmetic and
 Latency). ``tp_valid`` is high in both cycles of a crossing's primitives.
 
 The table is generated by ``scripts/pin_order.tcl`` from the routed
-database of run ``gila_tpg-route-10``. ``make handoff`` writes the same
+database of run ``gila_tpg-route-16``. ``make handoff`` writes the same
 rows as ``gila_tpg_pins.csv`` and reports in its manifest whether this
-table still matches them.
+table still matches them, and for the views of run ``gila_tpg-route-16`` it
+does.
 
 .. csv-table:: Serializer-side pins
    :header-rows: 1
@@ -260,32 +272,32 @@ and its derates.
      - Mean register arrival at sign-off
    * - ``tower_pair``
      - ss_100C_1v60
-     - 1.465 to 1.613
-     - 1.947
+     - 1.760 to 1.968
+     - 1.984
    * - ``tower_pair``
      - tt_025C_1v80
-     - 0.852 to 0.942
-     - 1.095
+     - 0.961 to 1.130
+     - 1.113
    * - ``tower_pair``
      - ff_n40C_1v95
-     - 0.594 to 0.654
-     - 0.733
+     - 0.649 to 0.715
+     - 0.744
    * - ``gila_tpg``
      - ss_100C_1v60
-     - 5.261 to 7.535
-     - 6.234 (``aclk`` 6.068)
+     - 3.911 to 7.305
+     - 5.692 (``aclk`` 5.898)
    * - ``gila_tpg``
      - tt_025C_1v80
-     - 2.977 to 3.950
-     - 3.389 (``aclk`` 3.304)
+     - 2.145 to 3.831
+     - 3.157 (``aclk`` 3.267)
    * - ``gila_tpg``
      - ff_n40C_1v95
-     - 2.024 to 3.220
-     - 2.163 (``aclk`` 2.092)
+     - 1.410 to 2.661
+     - 2.061 (``aclk`` 2.104)
 
 The views are those of ``make handoff`` from the layouts of
-``gila_tpg-route-10`` and ``tower_pair-signoff-03``, and the arrivals those
-of sign-off runs ``gila_tpg-signoff-03`` and ``tower_pair-signoff-03``.
+``gila_tpg-route-16`` and ``tower_pair-signoff-06``, and the arrivals those
+of sign-off runs ``gila_tpg-signoff-05`` and ``tower_pair-signoff-06``.
 
 Port timing
 -----------
@@ -346,18 +358,19 @@ register shifts on ``clk``.
      - Scan flops
    * - top
      - ``scan_in[0]``, ``scan_out[0]``
-     - 4,015
+     - 4,019
    * - ``u_pair``\ *p*, *p* = 0 to 3
      - ``scan_in[1 + p]``, ``scan_out[1 + p]``
      - 2,277 each
 
-The flop counts are those of sign-off runs ``gila_tpg-signoff-03`` and
-``tower_pair-signoff-03``, where every register is a scan flop. The chains
-have no lockup latches. Every scan flop is a rising-edge flop on ``clk``,
-and the flow stops on a falling-edge flop, so the shift paths are covered
+The flop counts are those of the final netlists of run
+``gila_tpg-route-16`` and of the partition of ``tower_pair-signoff-06``,
+where every register is a scan flop. The chains have no lockup latches.
+Every scan flop is a rising-edge flop on ``clk``, and the flow stops on a falling-edge flop, so the shift paths are covered
 by hold timing in mode ``shift`` instead. Shift through every chain was
-simulated on both levels' final netlists (``scripts/scan_shift.sh``, run
-record ``signoff-02`` of the top).
+simulated on the same final netlists (``scripts/scan_shift.sh``), and all
+six chains passed. Their route is not clean, so this is not a sign-off
+result.
 
 Supply
 ------
@@ -367,7 +380,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, which joins the banks'
 straps (1.6 um wide, 27.2 um pitch) and vertical ``met4`` straps (1.6 um,
 27.14 um pitch), and every strap is a pin over its whole length. The chip
 must feed the grid at the strap ends on the outline (routed database of
-run ``gila_tpg-route-10``):
+run ``gila_tpg-route-16``):
 
 .. list-table::
    :header-rows: 1
@@ -386,8 +399,8 @@ run ``gila_tpg-route-10``):
 The grid has no strap end on the notch's edges. The ``met5`` straps north
 of y = 1400 um stop 1.6 um short of its west edge, and the ``met4`` straps
 east of x = 2036 um stop 0.3 um short of its south edge. The static IR
-drop of 3% per rail is shared out between the levels, and each level was
-signed off at its share:
+drop of 3% per rail is shared out between the levels, and each level's
+sign-off holds it to its own share:
 
 .. list-table::
    :header-rows: 1
@@ -398,19 +411,22 @@ signed off at its share:
      - Run
    * - ``tower_pair``
      - 1.0%
-     - 0.0083%, 0.0072%
-     - ``tower_pair-signoff-03``
+     - 0.0077%, 0.0082%
+     - ``tower_pair-signoff-06``
    * - ``gila_tpg``
      - 2.0%
-     - 0.047%, 0.047%
-     - ``gila_tpg-signoff-03``
+     - 0.047%, 0.046%
+     - ``gila_tpg-signoff-05``
 
 Sign-off takes every pin shape of the level as an ideal supply (162
 ``met5`` shapes for each net on the top, 23 ``met4`` straps in the
 partition), and those shapes are whole straps. Its figures therefore leave
 out the drop along a strap from the chip's ring, which the chip's own
-analysis must include. The top's power at sign-off is 218.9 mW in the
-testbench's workload, with each partition counted at its own run's power.
+analysis must include. The top's power in sign-off run
+``gila_tpg-signoff-05`` is 220.9 mW in the testbench's workload at tt, with
+each partition counted at the 19.59 mW of run ``tower_pair-signoff-06``.
+The banks count only with what their timing view states, so the figure is
+an estimate.
 
 SRAM banks
 ----------
@@ -418,29 +434,40 @@ SRAM banks
 The banks are ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. Their read data
 settles after the falling edge of ``clk`` and is held only until just after
 the next rising edge, where the read registers beside the dout pins capture
-it. Each bank clock pin is driven from the tree net that feeds the read
-clock gate above its port's latest read register, through a buffer of its
-own and a chain of delay cells, which comes at least 0.3 ns after that
-register at the slow corner and 0.15 ns after it at the fast corner. On the
-global route of run ``gila_tpg-route-16`` the pins stand 0.43 to 0.60 ns
-after their latest read registers at slow.
+it.
+
+Each bank clock pin has a ``clkbuf_16`` driver and a chain of delay cells of
+its own, fed from the tree net that feeds the read clock gate above the
+latest of its port's read registers (Top-level floorplan, section Clock tree).
+The repair on the global route trims each chain so that the pin comes at
+least 0.3 ns after that register at the slow corner and 0.15 ns after it
+at the fast corner. On the routed layout of run ``gila_tpg-route-16``, with
+the flow's parasitics, the banks stand 0.33 to 0.54 ns after their latest
+read registers at slow and 0.12 to 0.20 ns after them at fast, so the order
+holds at both corners (``scripts/sram_read_window.sh clock``). Bank 4 at
+fast (0.124 ns) stays under the trim's margin. The delay at slow is taken
+from the read window.
 
 The kit has a typical view of the macro only. Sign-off times the banks on
 that view with a 10% derate, early and late, which the SDC sets on the
-library cell, and a chip-level analysis must do the same. On the
-clock-tree database of run ``gila_tpg-cts-01`` the read path passes by
-+4.24 ns on the derated typical view, and misses by 0.374 ns on bank 6 port
-1 on a slow view that the project characterized from the macro's netlist,
-which reads 5 to 6 times slower than the typical view at tt. Every figure
-of the read path is therefore an estimate. The run-time copy of the view
-that the block was built and signed off with leaves out the kit's 0.04 ns
+library cell, and a chip-level analysis must do the same. On the routed
+layout of run ``gila_tpg-route-16``, with the same parasitics, the read path
+passes the derated typical view at slow by at least 0.976 ns (bank 2
+port 1). It misses on 14 of the 16 ports on a slow view that the project
+characterized from the macro's netlist, worst by 3.687 ns on bank 2 port 1,
+and that view reads 4.9 to 6.0 times slower than the typical view at tt.
+Every figure of the read path is therefore an estimate. The run-time copy
+of the view that the block was built and checked with leaves out the kit's 0.04 ns
 transition limit on the address and write mask pins, which no cell meets,
 and holds them to 1.0 ns.
 
 Open items
 ----------
 
-Each item stands in ``signoff/pending`` with its figure.
+The top is not signed off. Sign-off run ``gila_tpg-signoff-05`` on the
+layout of ``gila_tpg-route-16`` gave SIGNOFF FAIL with 23 checks passed,
+and routing, antenna, DRC, LVS, slack, clocks and electrical failed. Each
+item below stands in ``signoff/pending`` with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -448,39 +475,65 @@ Each item stands in ``signoff/pending`` with its figure.
    * - Item
      - State
    * - top-layout
-     - detailed routing of the top is not clean (``gila_tpg-route-12b``:
-       111,612 violations after iteration 0, 17,936 after iteration 6); the
-       last top GDS is that of ``gila_tpg-route-10`` (1,454 violations, no
-       antenna repair), on which sign-off fails routing, DRC, LVS, antenna,
-       slack, clocks and electrical (``gila_tpg-signoff-03``)
-   * - top-congestion
-     - the global route overflows by 220 gcell edges
-       (``gila_tpg-route-12b``)
-   * - top-hold
-     - hold is repaired after the clock tree and on the global route; one
-       endpoint is left at -0.019 ns at ff before detailed routing
-       (``gila_tpg-route-12b``)
-   * - top-clock-slew, top-port-skew
-     - 36 clock pins over 150 ps at tt on ``gila_tpg-signoff-03``; the read
-       registers are now within 0.19 ns of the core's mean arrival on the
-       tree of ``gila_tpg-route-12b``, and sign-off has not measured it
+     - detailed routing of the top is not clean: it ended after iteration
+       14 with 1,489 violations, ``met1`` and ``met2`` shorts and spacing
+       among the crossbar's nets (``gila_tpg-route-16``); sign-off of its
+       GDS counts 1,382 routing markers, 272 DRC markers and 109 LVS shorts,
+       one of them ``VDD`` to ``VSS`` at an inverter under ``u_pair2``
+       (2,287.35 um, 183.60 um) whose cause is not found
+       (``gila_tpg-signoff-05``)
    * - top-antenna
-     - the flow's antenna repair after global routing stops (GRT-0232), so
-       antennas are repaired after detailed routing
+     - 454 nets break the antenna rule after detailed routing, worst
+       ``bank_addr1[12]`` on ``met2`` at a ratio of 1,097 against 400
+       (``gila_tpg-signoff-05``); the repair after detailed routing is
+       held back while the route is not clean
+   * - top-hold
+     - setup -0.782 ns at ss on 2 endpoints, from
+       ``u_clock_reset/core_hold`` to ``u_pair1/rst_n``, and hold -0.037 ns at ss, -0.072 ns at tt
+       (16 endpoints) and -0.015 ns at ff (``gila_tpg-signoff-05``); the
+       repair on the routed database has not run
+   * - top-clock-slew
+     - 32 register clock pins over 150 ps at tt, worst 210 ps
+       (``gila_tpg-signoff-05``), and the bank clock pins are no longer
+       among them; 579 data pins are over 1 ns of slew at ss, worst
+       2.022 ns on the bank address nets, and 5 over their capacitance
+       limit
+   * - top-port-skew
+     - registers on port paths stand up to 0.894 ns from the mean at ss
+       (391 of 588 over 0.5 ns) and 0.505 ns at tt, led by the link
+       registers (``gila_tpg-signoff-05``)
    * - flat-timing
-     - flat timing with sign-off's parasitics failed with the top of
-       ``gila_tpg-route-10``: setup -1.376 ns, hold -0.974 ns at ss and
-       -0.328 ns at ff
+     - flat timing with sign-off's parasitics fails on the final netlists
+       of ``gila_tpg-route-16``: setup -0.515 ns at slow in ``func`` (64
+       endpoints, from ``u_clock_reset/core_hold`` into ``u_pair1``), where the
+       partition's views read -0.782 ns (2 endpoints), and hold -0.037 ns
+       at slow and -0.015 ns at fast in both modes
+       (``scripts/flat_timing.sh``, 10 failures)
    * - partition-view-boundary
-     - the views agree with flat timing on input checks within 0.06 ns;
-       output and through hold read up to 0.18 and 0.33 ns optimistic
+     - in run ``tower_pair-signoff-06`` the views agree with flat timing on
+       input setup and hold within 0.06 ns, while output and through hold
+       read up to 0.18 and 0.33 ns optimistic; in the top of
+       ``gila_tpg-route-16`` at slow the views read output hold up to
+       0.467 ns and through hold up to 0.736 ns optimistic, and input setup
+       up to 0.283 ns pessimistic, with every boundary hold slack still
+       positive (``scripts/flat_timing.sh``)
    * - sram-read-window
-     - the read path misses the estimated slow view by up to 0.693 ns on
-       bank 5 port 1 (``gila_tpg-route-12b``, section SRAM banks)
-   * - scan-shift, targets, handoff-views
-     - last run on the layout of ``gila_tpg-route-10``, which is not signed
-       off and was built on the partition before its rebuild
+     - the read path misses the estimated slow view on 14 of 16 ports,
+       worst -3.687 ns on bank 2 port 1 (``gila_tpg-route-16``, section
+       SRAM banks)
+   * - scan-shift
+     - passes on the final netlists of ``gila_tpg-route-16``, whose route
+       is not clean; four-state simulation of the RTL passes
+   * - targets
+     - passes on ``gila_tpg-signoff-05``: static drop 0.054% on ``VDD``
+       and 0.055% on ``VSS`` over both levels, channels 40.00 um, 82,312
+       cells as placed (1.11 of the estimate)
+   * - handoff-views
+     - the views come from ``gila_tpg-route-16`` and
+       ``gila_tpg-signoff-05`` and from ``tower_pair-signoff-06``; the
+       top's views are not signed off and do not come from a release run
    * - make-signoff
      - not run end to end from an empty build folder
-   * - top-crossings, top-spef-names, top-record
-     - fixed or recorded, and kept until the top is signed off
+   * - top-congestion, top-crossings, top-spef-names, top-record
+     - fixed or recorded, and kept until the top is signed off; the global
+       route of ``gila_tpg-route-16`` has no overflow

@@ -193,11 +193,12 @@ The partition is signed off. Its whole run (``signoff run
 signoff/tower_pair.toml --record``, run ``tower_pair-signoff-06``, commit
 ``6fc19a3``) gave SIGNOFF PASS with 28 checks, the gate-level simulation of
 the benches among them, with +0.072 ns of setup and +0.077 ns of hold. The
-top is not signed off. Its last whole run, ``gila_tpg-signoff-04`` on the
-GDS of run ``gila_tpg-route-13``, gave SIGNOFF FAIL with 21 checks passed,
-and grid, routing, antenna, ir, drc, lvs, slack, clocks and electrical
-failed (run record ``signoff-04``). Its gate-level runs of the bench's
-``route`` test on the final netlist printed a bank latency of 7 cycles. Each miss stands in ``signoff/pending`` with its
+top is not signed off. Its last whole run, ``gila_tpg-signoff-05`` on the
+GDS of run ``gila_tpg-route-16``, gave SIGNOFF FAIL with 23 checks passed,
+and routing, antenna, drc, lvs, slack, clocks and electrical failed (run
+record ``signoff-05``). Its gate-level runs of the bench's ``route`` test
+on the final netlist printed a bank latency of 7 cycles, and every
+gate-level run passed. Each miss stands in ``signoff/pending`` with its
 figure.
 
 Project checks
@@ -206,7 +207,8 @@ Project checks
 The checks below cover what sign-off does not. ``make signoff``
 (``scripts/signoff.sh``) rebuilds both levels from an empty build folder and
 runs sign-off and every one of them, and it has not been run end to end.
-Each check was seen to fail on the input given in the table.
+Each check was seen to fail on the input given in the table. Every check
+in the table was run on the build of ``gila_tpg-route-16``.
 
 .. list-table::
    :header-rows: 1
@@ -222,54 +224,58 @@ Each check was seen to fail on the input given in the table.
        partitions, and compares each chain's length with its count of scan
        flops
      - all six chains pass on the final netlists of run
-       ``gila_tpg-route-10`` (4,015 and 2,277 flops, 476 s, run record
-       ``signoff-02``); not run on the partition of
-       ``tower_pair-signoff-06`` or on a later top
+       ``gila_tpg-route-16`` and of the partition of
+       ``tower_pair-signoff-06`` (4,019 and 2,277 flops, 315 s)
      - a cut, swapped or inverted link, an open ``SCD``, a missing netlist
    * - ``scripts/four_state.sh``
      - Starts both levels from all-X in Icarus, releases each reset after
        its minimum length, and requires every control output and the
        primitives to be known for 200 cycles and through a register write
        and two reads
-     - all six runs pass, two of the partition and four of the top (run
-       record ``signoff-03``)
+     - all six runs pass on the RTL, two of the partition and four of the
+       top, run with the checks on ``gila_tpg-route-16``
      - a removed reset of ``s_axi_bvalid`` or of the partition's
        ``tp_valid``
    * - ``scripts/flat_timing.sh``
      - Times the top with the four partitions as their own netlists and
        SPEF, one ``sta`` run for each mode and corner, and compares the
        boundary with the partition's timing views
-     - fails on the final netlists of run ``gila_tpg-route-13`` with
-       sign-off's parasitics, as the top does: setup -0.687 ns at slow (25
-       endpoints), hold -0.039 ns at fast (16) (run record ``signoff-04``)
+     - fails on the final netlists of run ``gila_tpg-route-16`` with the
+       parasitics of ``gila_tpg-signoff-05``, as the top does: setup
+       -0.515 ns at slow in ``func`` (64 endpoints, -0.782 ns on 2 through
+       the partition's views), hold -0.037 ns at slow (5) and -0.015 ns at
+       fast (6) in both modes, 10 failures in 327 s
      - a missing cell, an unannotated net, a missing SPEF, negative slack
    * - ``scripts/check_targets.tcl``
      - Holds the plain channels between the partitions to 40 um and the two
        levels' static drop to 3% per rail, and reports the partition's
        starting utilization and the cells as placed
-     - fails on run ``gila_tpg-signoff-04``, which computed no drop because
-       one cell is cut off the grid; 85,630 cells at all levels (1.16 of
-       the estimate of 74,000); it passed on ``gila_tpg-signoff-03`` (drop
-       0.055% and 0.054%, channels 39.94 and 40.00 um)
+     - passes on run ``gila_tpg-signoff-05``: drop 0.054% on ``VDD`` and
+       0.055% on ``VSS``, channels 39.94 and 40.00 um, 82,312 cells at all
+       levels (1.11 of the estimate of 74,000)
      - a moved partition, a missing bank, a drop over 3%
    * - ``scripts/check_floorplan.tcl``
      - Holds the placed databases to the targets of the Top-level
        floorplan, section Floorplan check
-     - passes on the partition in CI; on the top last recorded as passing
-       on run ``gila_tpg-place-02``
+     - passes on the partition in CI, and on the placement that run
+       ``gila_tpg-route-16`` was built from (4,019 scan flops, no cell in
+       a keep-out or plain channel)
      - a flipped bank, a moved partition (run record ``place-01``)
    * - ``scripts/sram_read_window.sh read``
      - Times every bank port's read path at the slow corner on a slow view
        characterized from the kit's netlist in ngspice and on the derated
        typical view
-     - fails on the global route of run ``gila_tpg-route-12b`` (placement
-       parasitics): port 1 of banks 1, 3 and 5 miss on the estimated view,
-       worst -0.693 ns on bank 5, and the typical view passes by +3.59 ns
+     - fails on the routed layout of run ``gila_tpg-route-16`` (the flow's
+       parasitics): 14 of the 16 ports miss on the estimated view, worst
+       -3.687 ns on bank 2 port 1, and the typical view passes by at least
+       +0.976 ns
      - the design itself, on the estimated view
    * - ``scripts/sram_read_window.sh clock``
      - Compares each bank's clock-pin arrival with its latest read
        register, slow and fast corner each loaded alone
-     - passes on the global route of run ``gila_tpg-route-12b``
+     - passes on the routed layout of run ``gila_tpg-route-16`` (the
+       flow's parasitics): every bank 0.33 to 0.54 ns after its latest
+       read register at slow and 0.12 to 0.20 ns at fast
      - the clock-tree database of run ``gila_tpg-route-13`` with bank 3's
        clock pins moved ahead of its five delay cells: bank 3 clocked 1.581
        ns (slow) and 0.567 ns (fast) before its latest read register, two

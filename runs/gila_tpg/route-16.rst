@@ -61,7 +61,8 @@ behind its port's latest read register at slow and 0.15 to 0.20 ns at
 fast; the fast session added 14 ``clkbuf_2`` on 13 of the 16 pins, and
 the pins then stood 0.43 to 0.53 ns behind at slow
 (``scripts/sram_read_window.sh clock`` on the global-route database,
-placement parasitics).
+placement parasitics); on the routed layout they stand 0.33 to 0.54 ns
+behind at slow and 0.12 to 0.20 ns at fast.
 
 Detailed routing
 ----------------

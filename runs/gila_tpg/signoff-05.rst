@@ -79,8 +79,13 @@ other shorts and the DRC markers lie where the router left its
 violations. The repair on the routed database (``gila_tpg-eco``) has not
 run on this layout.
 
-On the same layout, with sign-off's parasitics, the project's checks gave:
-scan shift, four-state simulation, the banks' clock order, the targets
-(IR 0.054% on VDD, 82,312 cells as placed) and the floorplan check pass;
-the read path on the estimated slow view fails on 14 of 16 bank ports,
-worst -3.687 ns on bank 2 port 1.
+On the same layout the project's checks gave: scan shift on the final
+netlists, the four-state simulation on the RTL, the banks' clock order and
+the read window (both with the flow's SPEF), the targets (IR 0.054% on
+VDD, 82,312 cells as placed) and the floorplan check pass, except the read
+path on the estimated slow view, which fails on 14 of 16 bank ports, worst
+-3.687 ns on bank 2 port 1. Flat timing with sign-off's parasitics fails
+with the top: setup -0.515 ns on 64 endpoints flat (the reset into the
+partitions, seen inside them), hold -0.037 ns at ss and -0.015 ns at ff.
+The banks stand 0.33 to 0.54 ns after their ports' latest read registers
+at slow and 0.12 to 0.20 ns at fast on the routed layout.

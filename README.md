@@ -71,11 +71,12 @@ input: the scan shift simulation (`scripts/scan_shift.sh`), the four-state
 simulation (`scripts/four_state.sh`), flat timing across the hierarchy
 (`scripts/flat_timing.sh`), the targets that sign-off does not measure
 (`scripts/check_targets.tcl`) and the SRAM read window
-(`scripts/sram_read_window.sh`). On the routed top of run `route-16`, with
-sign-off's parasitics of run `gila_tpg-signoff-05`, scan shift, four-state
-simulation, the banks' clock order, the targets and the floorplan check
-pass, and the read path on the estimated slow view fails on 14 of 16 bank
-ports. `make signoff` has not yet been run end to end from an empty build
+(`scripts/sram_read_window.sh`). On the routed top of run `route-16`, scan
+shift, the four-state simulation, the banks' clock order, the targets and
+the floorplan check pass; the read path on the estimated slow view fails on
+14 of 16 bank ports, and flat timing with sign-off's parasitics of run
+`gila_tpg-signoff-05` fails with the top (setup -0.515 ns on 64 endpoints,
+hold -0.037 ns). `make signoff` has not yet been run end to end from an empty build
 folder, and no release has been made: the best routed top database is that
 of route-16, which is not clean. Every open item is listed in
 `signoff/pending`.
