@@ -56,3 +56,4 @@ gila_tpg-ndr-01,gila_tpg,trial: global route of slew-01's clock tree with the cl
 gila_tpg-route-15,gila_tpg,stopped in the bank clock trim on the global route (FLW-0844: bank 0 port 1 0.673 ns before its read registers with the chain from the nearest gate),,,,0,,,56da4c0
 gila_tpg-route-16,gila_tpg,detailed routing with slew margin 20% and clock rules kept (1489 violations after iteration 14 in 3 h 36 min; 454 antenna nets),0.116,0.000,0.032,0,1489,,b834325
 gila_tpg-signoff-05,gila_tpg,sign-off of route-16 (SIGNOFF FAIL; 23 passed; failed routing antenna drc lvs slack clocks electrical),-0.782,1.536,-0.072,0,1489,421098,00342f5
+gila_tpg-eco-03,gila_tpg,trial: routed-database repair on route-16 to router iteration 3 (slow session setup -0.313 to -0.082 ns; 2859 violations; fast session stopped EST-0104),-0.082,,0.031,,2859,,59cd997

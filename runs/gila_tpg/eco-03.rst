@@ -1,0 +1,53 @@
+Repair on the routed top of route-16 (gila_tpg-eco-03, trial)
+=============================================================
+
+A trial of the ``gila_tpg-eco`` stage (``flow/gila_tpg/eco.sh`` at commit
+59cd997) on the routed and filled database of run ``gila_tpg-route-16``,
+in a scratch folder at 8 threads, with its detailed route ended after
+iteration 3 (``ECO_END_ITERATION`` = 3) in place of the stage's 14, so that
+it would fit the working day. Slack is the session's own extraction at the
+slow or fast corner alone.
+
+Slow session
+------------
+
+The repair resized or added 122 cells, and 340 nets were laid again. The
+session took about 15 minutes, 8.6 of them in detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - before
+     - after
+   * - setup, slow, ``func``
+     - -0.313 ns
+     - -0.082 ns
+   * - hold, slow, ``func``
+     - -0.073 ns
+     - +0.031 ns
+   * - detailed-routing violations
+     - 1,489 (route stage)
+     - 9,828, 4,596, 4,202 and 2,859 after iterations 0 to 3
+
+The router starts again from its first iteration on the whole top. Its
+iterations took 2.0, 1.2, 0.8 and 4.7 minutes, far less than those of the
+route stage, but three of them left 2,859 violations, against 1,489 before
+the session.
+
+Fast session
+------------
+
+The fast session stopped at its hold repair:
+
+.. code-block:: text
+
+   [ERROR EST-0104] inconsistent parasitics state
+   Error: eco.tcl, 86 EST-0104
+
+A second try of the fast session on the slow session's database, with
+``repair_design`` run first as in the slow session (a scratch copy of
+``eco.tcl``), stopped the same way at ``repair_design``. So the fast session
+stops at its first repair command, whichever it is, while the slow session,
+which reads the route stage's database, did not. The cause inside OpenROAD
+was not traced, and the stage does not yet run to its end on the top.
