@@ -459,8 +459,10 @@ the band beside the exit channel, ``met1`` and ``met2`` shorts and spacing
 among the cells (run record ``route-12``).
 
 Timing repair on the routed database (``make gila_tpg-eco``,
-``flow/gila_tpg/eco.sh``) runs between detailed routing and the final
-stage, a session at the slow corner and one at the fast corner. It copies
+``flow/gila_tpg/eco.sh``) runs a session at the slow corner and one at the
+fast corner. It is outside the chain to the final stage, because on the
+routed top of run ``gila_tpg-route-16`` its fast session stopped at its
+first repair command (``EST-0104``, run record ``eco-03``). It copies
 every signal wire before each extraction and puts the copy back afterwards,
 because the extraction rewrites wires that the detailed router then reads
 as diagonals (``DRT-1010``, run record ``eco-02``), and it counts antennas

@@ -32,7 +32,7 @@ gila_tpg_cts_inputs := flow/common/padding.tcl flow/gila_tpg/regions.tcl flow/gi
 gila_tpg_route_after := grt
 gila_tpg_route_inputs := flow/gila_tpg/route.mk
 gila_tpg_final_inputs :=
-gila_tpg_final_after := eco
+gila_tpg_final_after := route
 
 # timing repair after the clock tree and on the global route, one corner
 # and mode a session
@@ -45,8 +45,10 @@ gila_tpg-hold: gila_tpg-cts
 gila_tpg-grt: gila_tpg-hold
 	$(STAGE) gila_tpg grt hold flow/gila_tpg/global_route.tcl flow/gila_tpg/regions.tcl $(gila_tpg_repair_inputs)
 
-# Timing repair on the routed database, one corner a session, ahead of the
-# final stage. Its detailed route ends where the route stage's does.
+# Timing repair on the routed database, one corner a session. It is kept
+# out of the chain to the final stage: on the routed top its fast session
+# stops at its first repair command (EST-0104, run record eco-03). Its
+# detailed route ends where the route stage's does.
 .PHONY: gila_tpg-eco
 gila_tpg-eco: export DETAILED_ROUTE_END_ITERATION := 14
 gila_tpg-eco: gila_tpg-route

@@ -59,8 +59,9 @@ procedure and its antenna repair after global routing (run records
 chain from the read clock gate of its port's latest read register, set
 again on the global route (design review R26). Setup, slew and hold are
 repaired on the global route, one corner and mode a session. The repair on
-the routed database (`make gila_tpg-eco`) now stands before the final
-stage; run `route-16` was started before it joined the chain. Detailed routing of run `route-16` reached
+the routed database (`make gila_tpg-eco`) improved setup on route-16 in a
+trial, but its fast session stops (run record `eco-03`), so it stays
+outside the chain to the final stage. Detailed routing of run `route-16` reached
 1,489 violations after iteration 14, against 3,005 for run `route-13`,
 in 3 h 36 min at 11 threads (run record `route-16`); the violations gather
 where the exit channel meets the band and along its south edge, `met1`
@@ -105,9 +106,10 @@ ends with a line that counts the steps passed and failed.
 writes its views from the routed layout, one corner a session, and
 `make gila_tpg-final` builds the top, with hold repaired after the clock
 tree (`gila_tpg-hold`) and setup, slew and hold repaired on the global route
-(`gila_tpg-grt`), one corner and mode a session, and setup and hold
-repaired again on the routed database (`gila_tpg-eco`). Each stage runs
-again only when the content of its inputs changes. `make signoff` rebuilds both levels from an
+(`gila_tpg-grt`), one corner and mode a session. The repair on the routed
+database (`make gila_tpg-eco`) is outside that chain: on route-16 its fast
+session stops at its first repair command (run record `eco-03`). Each
+stage runs again only when the content of its inputs changes. `make signoff` rebuilds both levels from an
 empty build folder, runs `signoff` at both levels with `--record` and the
 project's checks, and prints each step's time, and
 `make handoff` writes the hand-off views (GDS, LEF, Liberty at three
