@@ -49,5 +49,10 @@ A second try of the fast session on the slow session's database, with
 ``repair_design`` run first as in the slow session (a scratch copy of
 ``eco.tcl``), stopped the same way at ``repair_design``. So the fast session
 stops at its first repair command, whichever it is, while the slow session,
-which reads the route stage's database, did not. The cause inside OpenROAD
-was not traced, and the stage does not yet run to its end on the top.
+which reads the route stage's database, did not. In OpenROAD's source the
+error comes from the guard that opens an incremental repair, when the
+parasitics estimator still holds nets that database edits invalidated since
+its last estimate. The session's copy and restore of every signal wire
+around the extraction are such edits. Why the slow session passed the same
+guard was not traced, and the stage does not yet run to its end on the
+top.
