@@ -26,8 +26,8 @@ form the primitives. The partition is signed off; the top is not.
 | throughput | 2 core cycles per crossing | 2.0 | bench run `workload` (2a81f4e) |
 | partition size | near 14,000 cells | 13,056 synthesized | `tower_pair-signoff-06` |
 | top size | about 18,000 cells | 21,061 synthesized | synthesis of `gila_tpg-route-15` |
-| partition starting utilization | 52% | 52.5% synthesized, 57.2% with scan flops | `scripts/check_targets.tcl` |
-| plain channels between partitions | at most 40 um | 39.94 and 40.00 um | `scripts/check_targets.tcl` on `gila_tpg-place-04` |
+| partition starting utilization | 52% | 52.5% synthesized, 57.4% with scan flops | `scripts/check_targets.tcl` on `gila_tpg-signoff-05` |
+| plain channels between partitions | at most 40 um | four channels, the widest 40.00 um | `scripts/check_targets.tcl` on `gila_tpg-signoff-05` |
 | static IR drop | 3% per rail over both levels | 0.054% (VDD: partition 0.008%, top 0.047%), 0.055% (VSS), with every top strap an ideal source | `scripts/check_targets.tcl` on `gila_tpg-signoff-05` |
 | DRC, LVS, antennas | clean | partition clean at sign-off; top not clean (272 DRC markers, 109 LVS shorts, 454 antenna nets) | `tower_pair-signoff-06`, `gila_tpg-signoff-05` |
 
@@ -35,7 +35,7 @@ Figures of the top rest on the banks' typical-only view and are estimates.
 Sign-off times the banks on the kit's typical view with a 10% derate. The
 project's slow view, characterized from the macro's netlist, misses the
 read path on 14 of the 16 bank ports, worst by 3.687 ns on bank 2 port 1,
-on the routed layout of run `gila_tpg-route-16` with sign-off's SPEF
+on the routed layout of run `gila_tpg-route-16` with the flow's SPEF
 (pending row `sram-read-window`).
 The RTL changed after its freeze at commit `2a81f4e` only in the table read
 return (design review R22, commit b97c450), for the band's wiring.
