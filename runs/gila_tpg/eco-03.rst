@@ -56,3 +56,10 @@ its last estimate. The session's copy and restore of every signal wire
 around the extraction are such edits. Why the slow session passed the same
 guard was not traced, and the stage does not yet run to its end on the
 top.
+
+A third try, with ``estimate_parasitics -placement`` called again after the
+read-back and before the repair, ran to its end. On placement estimates the
+hold repair saw almost nothing to mend (one hold buffer), and the session's
+extraction read hold at the fast corner -0.200 ns before and -0.203 ns
+after, so estimating again is no fix: the repair must time the unchanged
+nets on their extracted parasitics.
