@@ -1,10 +1,10 @@
 source [file join [file dirname [info script]] regions.tcl]
 
 # bank clocks
-# Each bank is clocked from the tree's leaf that feeds its read clock gates,
-# through delay cells until its clock pins are no earlier than the latest of
-# its read registers at the slow corner, because the macro holds its read
-# data only until just after its next rising edge.
+# Each clock pin of a bank has a driver and delay chain of its own, fed from
+# the read clock gate above its port's latest read register, so that the pin
+# comes no earlier than that register at the slow corner: the macro holds its
+# read data only until just after its next rising edge.
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
