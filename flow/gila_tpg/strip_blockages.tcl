@@ -22,3 +22,22 @@ foreach bottom [bank_row_bottoms] {
   incr blockages
 }
 puts "east strip placement blockages: $blockages"
+
+# junctions of the band and spine with the exit channel
+# Where the band's and the spine's buses turn into the exit channel the
+# detailed router left 1,013 of its 1,489 violations after iteration 14, in
+# three boxes of 39,600 um2 at a cell density no higher than the crossbar's
+# own (run gila_tpg-route-16). The global placer fills each box to a quarter
+# at most, so that met1 and met2 there are left to the turning wires.
+set exit_bottom [expr {[lindex [bank_row_bottoms] 1] + $bank_height}]
+set exit_top [lindex [bank_row_bottoms] 2]
+set band_east [lindex $band 1]
+set spine_west [lindex $spine 0]
+set junctions [list \
+  [list [expr {$band_east - 100}] [expr {$exit_bottom - 40}] [expr {$band_east + 20}] [expr {$exit_bottom + 40}]] \
+  [list [expr {$band_east - 100}] [expr {$exit_top - 60}] [expr {$band_east + 100}] [expr {$exit_top + 30}]] \
+  [list [expr {$spine_west - 100}] [expr {$exit_bottom - 40}] $spine_west [expr {$exit_bottom + 80}]]]
+foreach junction $junctions {
+  create_blockage -region $junction -max_density 25
+}
+puts "junction placement blockages: [llength $junctions]"
