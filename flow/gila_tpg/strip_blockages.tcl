@@ -37,7 +37,11 @@ set junctions [list \
   [list [expr {$band_east - 100}] [expr {$exit_bottom - 40}] [expr {$band_east + 20}] [expr {$exit_bottom + 40}]] \
   [list [expr {$band_east - 100}] [expr {$exit_top - 60}] [expr {$band_east + 100}] [expr {$exit_top + 30}]] \
   [list [expr {$spine_west - 100}] [expr {$exit_bottom - 40}] $spine_west [expr {$exit_bottom + 80}]]]
+# create_blockage -max_density, soft or not, left the 465 tap cells in the
+# boxes outside the rows for the legalizer's check (DPL-0004)
 foreach junction $junctions {
-  create_blockage -region $junction -max_density 25
+  set blockage [odb::dbBlockage_create $block {*}[lmap v $junction {ord::microns_to_dbu $v}]]
+  $blockage setSoft
+  $blockage setMaxDensity 25
 }
 puts "junction placement blockages: [llength $junctions]"
