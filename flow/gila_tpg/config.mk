@@ -111,10 +111,12 @@ export HOLD_SLACK_MARGIN = 0.05
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_HOME)/global_route.tcl
-# Global routing may finish with the overflow that the bank channels leave
-# (240 gcell edges in run record route-07), so that detailed routing shows
-# what remains.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# The first global route may finish with overflow, so that a congested
+# placement reaches detailed routing and shows where it fails. With the
+# junction blockages one gcell edge was left after 30 rip-up iterations, and
+# the flow's incremental route after it stopped (GRT-0116, run record
+# route-17).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose -allow_congestion
 # Setup, slew and hold are repaired on the global route by repair.sh, one
 # corner and mode a session, in place of the flow's repair with both corners
 # loaded, where the AXI clock's latency mixes them and the scan links into
