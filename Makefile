@@ -63,12 +63,14 @@ tower_pair_place_inputs := flow/common/padding.tcl
 tower_pair_cts_inputs := flow/common/padding.tcl flow/common/post_cts.tcl
 tower_pair_route_after := cts
 tower_pair_route_inputs := flow/tower_pair/global_route.tcl flow/common/padding.tcl
-tower_pair_final_inputs :=
+tower_pair_final_inputs := flow/common/stream.mk
 tower_pair_final_after := route
 tower_pair_abstract_stage := final
 tower_pair_abstract_source := 6_final
 
 $(eval $(call level_rules,tower_pair))
+
+include flow/common/stream.mk
 
 # Views of the partition from its clock-tree database, so that CI can
 # synthesize the top without routing the partition. The top reads them only
