@@ -24,13 +24,35 @@ if [ ! -f "$input" ]; then
     exit 1
 fi
 
+# parasitics and slack of a database at one corner, in a session of its own
+extract() {
+    local database=$1 corner=$2 when=$3
+    rm -f "$work/5_eco_${corner}_$when.spef"
+    orfs gila_tpg \
+        CORNERS=$corner \
+        ECO_CORNER=$corner \
+        ECO_WHEN=$when \
+        ECO_INPUT="$database" \
+        ECO_SPEF="$work/5_eco_${corner}_$when.spef" \
+        ECO_SDC="$PWD/constraints/gila_tpg/func.sdc" \
+        RUN_SCRIPT="$PWD/flow/gila_tpg/eco_extract.tcl" \
+        RUN_LOG_NAME_STEM="5_eco_${corner}_$when" \
+        "${extra[@]}" \
+        run && [ -s "$work/5_eco_${corner}_$when.spef" ]
+}
+
 for corner in slow fast; do
+    if ! extract "$input" $corner before; then
+        echo "eco: the $corner extraction failed (see $logs/5_eco_${corner}_before.log)" >&2
+        exit 1
+    fi
     output=$work/5_eco_$corner.odb
     rm -f "$output"
     if ! orfs gila_tpg \
         CORNERS=$corner \
         ECO_CORNER=$corner \
         ECO_INPUT="$input" \
+        ECO_SPEF="$work/5_eco_${corner}_before.spef" \
         ECO_OUTPUT="$output" \
         ECO_SDC="$PWD/constraints/gila_tpg/func.sdc" \
         ECO_HOLD_MARGIN=0.03 \
@@ -46,6 +68,12 @@ for corner in slow fast; do
         exit 1
     fi
     input=$output
+done
+for corner in slow fast; do
+    if ! extract "$input" $corner after; then
+        echo "eco: the $corner extraction after the repair failed" >&2
+        exit 1
+    fi
 done
 if [ "$work" = "$results" ]; then
     cp "$input" "$results/5_route.odb"

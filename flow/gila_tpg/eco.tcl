@@ -20,40 +20,19 @@ set block [ord::get_db_block]
 # The resizer times the nets it changes on placement estimates; left to
 # itself on a routed database it reroutes them through the incremental global
 # router, which stopped on the top's few overflowed gcell edges (GRT-0232).
-# Every other net keeps its extracted parasitics, read back as SPEF.
+# Every other net keeps the parasitics that eco_extract.tcl wrote from this
+# database in a session of its own. Extracted here, the wires rewritten by
+# the extraction had to be put back, and the estimator then held every net
+# as changed, so the fast session stopped at its first repair (EST-0104, run
+# record eco-03).
+remove_fillers
 estimate_parasitics -placement
-
-# extract_parasitics rewrites every signal wire as one ordered path, and the
-# detailed router reads a turn into a point with its own extension as one
-# diagonal segment (DRT-1010, run record eco-02). Each wire is copied before
-# the extraction and put back after it, so the router reads its own wires.
-proc report_state { when } {
-  set saved {}
-  foreach net [$::block getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} {
-      continue
-    }
-    set copy [odb::dbWire_create $::block]
-    $copy append $wire
-    lappend saved $net $copy
-  }
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_eco_${::corner}_$when.spef
-  write_spef $spef
-  read_spef $spef
-  file delete $spef
-  foreach {net copy} $saved {
-    odb::dbWire_destroy [$net getWire]
-    $copy attach $net
-  }
-  puts "eco $::corner $when:"
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
-  report_tns -digits 3
-  report_check_types -max_slew -max_capacitance -violators -format end
-}
-report_state before
+read_spef $::env(ECO_SPEF)
+puts "eco $corner before:"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -violators -format end
 
 # masters of every instance, and the pins of every signal net, before the
 # repair
@@ -78,7 +57,6 @@ foreach net [$block getNets] {
   }
 }
 
-remove_fillers
 if {$corner eq "slow"} {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer"
@@ -158,5 +136,4 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-report_state after
 write_db $::env(ECO_OUTPUT)
