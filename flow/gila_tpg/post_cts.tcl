@@ -252,8 +252,15 @@ puts [format "aclk: %d delay buffers removed, registers at %.3f ns against %.3f 
 global_connect
 
 # repair after the tree
+# Setup only. With both corners loaded, the AXI clock's early latency at the
+# slow corner is taken from the fast corner up to its gate, so hold read
+# here is wrong. In run gila_tpg-route-16 the core reset from the AXI clock
+# read 1.28 ns short of hold at slow (1.37 ns to spare with the slow corner
+# alone), and the two delay cells put in for it cost its path into the
+# partitions 2.4 ns of setup. Hold is repaired by repair.sh, one corner a
+# session, in the next stage.
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
