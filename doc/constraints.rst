@@ -581,9 +581,10 @@ Exceptions
      - flow, from the clock tree on (``flow/gila_tpg/post_cts.tcl``)
      - With both corners loaded, the latency of ``aclk`` mixes the corners,
        and the paths from the test controls into the AXI registers read up
-       to 11 ns short. The repair after the tree and the flow's later
-       stages therefore time the functional mode only. The hold stage and the repair on the global route load one
-       corner and one mode at a time, with ``func.sdc`` or ``shift.sdc``,
-       so shift-mode hold is repaired there.
+       to 11 ns short. The repair after the tree therefore times the
+       functional mode only, and repairs setup alone. The hold stage and
+       the repair on the global route load one corner and one mode at a
+       time, with ``func.sdc`` or ``shift.sdc``, so hold in both modes is
+       repaired there.
 
 There are no false paths, multicycle paths or clock groups at the top.

@@ -340,9 +340,19 @@ in order:
   the corners. A removal judged on that reading (5.8 ns) left 15 of the
   buffers and the registers at 8.33 ns with the slow corner alone (run
   record ``place-06``).
-- It holds ``scan_en`` and ``test_mode`` at 0 and repairs setup and hold
-  with both corners loaded (Timing constraints, section Top level gila_tpg,
-  Exceptions).
+- It holds ``scan_en`` and ``test_mode`` at 0 and repairs setup with both
+  corners loaded (Timing constraints, section Top level gila_tpg,
+  Exceptions). Hold is left to the next stage, which loads one corner at a
+  time. With both corners loaded the slow corner takes the AXI clock's
+  delays up to its gate from the fast corner, so the core reset, launched
+  from the AXI clock, read 1.28 ns short of hold at slow where the slow
+  corner alone leaves 1.37 ns. The two delay cells that the repair put on
+  it (2.4 ns) made the reset into the partitions sign-off's worst setup
+  path, -0.782 ns at ss (run ``gila_tpg-signoff-05``). Repairing setup only,
+  a trial on the placement of run ``gila_tpg-route-16`` left that path
+  +2.106 ns of setup at slow and +1.486 ns of hold at fast on the repaired
+  global route, with 1,227 hold cells against 1,617. No routed run has this
+  change yet.
 
 On the tree of run ``gila_tpg-route-12`` the read registers' mean clock
 arrivals lie from 0.10 ns before to 0.19 ns after the core's mean, and the
@@ -460,13 +470,22 @@ among the cells (run record ``route-12``).
 
 Timing repair on the routed database (``make gila_tpg-eco``,
 ``flow/gila_tpg/eco.sh``) runs a session at the slow corner and one at the
-fast corner. It is outside the chain to the final stage, because on the
-routed top of run ``gila_tpg-route-16`` its fast session stopped at its
-first repair command (``EST-0104``, run record ``eco-03``). It copies
-every signal wire before each extraction and puts the copy back afterwards,
-because the extraction rewrites wires that the detailed router then reads
-as diagonals (``DRT-1010``, run record ``eco-02``), and it counts antennas
-without repairing them.
+fast corner. Each corner's parasitics are extracted from the routed
+database in a session of its own (``flow/gila_tpg/eco_extract.tcl``),
+which writes no database, because the extraction rewrites wires that the
+detailed router then reads as diagonals (``DRT-1010``, run record
+``eco-02``). The repair session reads them back as SPEF, and times on
+placement estimates only the nets that it changes. Fillers are taken out
+before the estimator starts. Taken out after it, they left the estimator
+inconsistent and the fast session stopped at its first repair
+(``EST-0104``, run record ``eco-03``). On the routed database of run
+``gila_tpg-route-16``, with three router iterations a session, the stage
+took setup at slow from -0.313 to -0.081 ns and hold from -0.073 to
++0.039 ns at slow and from -0.200 to +0.031 ns at fast, and left 2,783
+routing violations against the route's 1,489 (trial ``eco-04``, run record
+``eco-03``). The stage counts antennas without repairing them, and it stays
+outside the chain to the final stage until its detailed route ends no
+worse than the route stage's.
 
 Pins
 ----

@@ -46,9 +46,9 @@ gila_tpg-grt: gila_tpg-hold
 	$(STAGE) gila_tpg grt hold flow/gila_tpg/global_route.tcl flow/gila_tpg/regions.tcl $(gila_tpg_repair_inputs)
 
 # Timing repair on the routed database, one corner a session. It is kept
-# out of the chain to the final stage: on the routed top its fast session
-# stops at its first repair command (EST-0104, run record eco-03). Its
-# detailed route ends where the route stage's does.
+# out of the chain to the final stage while its detailed route leaves more
+# violations than the route stage's (run record eco-03). Its detailed route
+# ends where the route stage's does.
 .PHONY: gila_tpg-eco
 gila_tpg-eco: export DETAILED_ROUTE_END_ITERATION := 14
 gila_tpg-eco: gila_tpg-route

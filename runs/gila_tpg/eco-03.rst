@@ -63,3 +63,53 @@ hold repair saw almost nothing to mend (one hold buffer), and the session's
 extraction read hold at the fast corner -0.200 ns before and -0.203 ns
 after, so estimating again is no fix: the repair must time the unchanged
 nets on their extracted parasitics.
+
+Extraction in a session of its own (trial eco-04)
+-------------------------------------------------
+
+``flow/gila_tpg/eco.sh`` at commit 9121f22 extracts each corner in a
+session of its own (``flow/gila_tpg/eco_extract.tcl``), which writes the
+SPEF and no database, and the repair session reads that SPEF with no wire
+edits. The fast session of that version still stopped (``EST-0104``) on the
+slow session's database, at its hold repair. With ``remove_fillers`` moved
+ahead of ``estimate_parasitics -placement`` and ``read_spef``, it ran to its
+end, so the instance deletions of the filler removal, made while the
+estimator was active, are what left it inconsistent. The slow session
+passed because ``repair_design`` runs first there.
+
+The trial ran on the same route-16 database in a scratch folder at 4
+threads, three router iterations a session (``ECO_END_ITERATION`` = 3).
+Slack is the extraction session's at one corner, ``func`` mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - before
+     - after both sessions
+   * - setup WNS, slow
+     - -0.313 ns (TNS -0.607)
+     - -0.081 ns (TNS -0.144)
+   * - hold WNS, slow
+     - -0.073 ns
+     - +0.039 ns
+   * - hold WNS, fast
+     - -0.200 ns
+     - +0.031 ns
+   * - cells added or resized (slow, fast)
+     -
+     - 122, 71
+   * - routing violations after the session's three iterations
+     - 1,489 (route stage)
+     - 4,202 (slow), 2,783 (fast)
+
+An extraction session that did not read its own SPEF back timed with no
+parasitics (setup +2.239 ns, hold -0.108 ns at slow on the same database),
+so ``eco_extract.tcl`` writes the SPEF and reads it back before it
+reports.
+
+The repair is now complete at both corners. What keeps the stage out of the
+chain to the final stage is its routing: each session gives every net fresh
+guides and the detailed router starts again from 9,828 violations, and
+three iterations a session end well above the route stage's count. The
+stage's own 14 iterations were not run.
