@@ -56,7 +56,7 @@ minutes. The top is not signed off.
 
 The setup miss is a reset path into the partitions. ``u_clock_reset/core_hold``
 (on the AXI clock's gated tree) reaches ``u_pair1/rst_n`` through two hold
-buffers that the repair on the global route put in (``hold6244`` and
+buffers (``hold6244`` and
 ``hold6245``, ``dlygate4sd3_1``, 1.15 and 1.29 ns at ss) and a chain of
 wire buffers to the inverter ``_05_``:
 
@@ -78,6 +78,35 @@ place of route-13's short too; its cause was not found in this run. The
 other shorts and the DRC markers lie where the router left its
 violations. The repair on the routed database (``gila_tpg-eco``) has not
 run on this layout.
+
+Later reading of this run's databases
+-------------------------------------
+
+The two hold buffers on the reset path were put in by the repair at the end
+of the clock-tree stage (``flow/gila_tpg/post_cts.tcl``, both corners
+loaded), not by the repair on the global route: ``3_place.odb`` has no hold
+cells and ``4_1_cts.odb`` has both. That session read the core reset 1.28 ns
+short of hold at slow, because the slow corner took the AXI clock's delays
+up to its gate from the fast corner; with the slow corner alone the path
+has 1.37 ns to spare. The clock-tree repair now fixes setup only (commit
+506e05e).
+
+The LVS short between ``VDD`` and ``VSS`` is not at ``_05_``. A metal-only
+extraction of the GDS in KLayout joins the two supplies through 42 of the
+router's ``met1`` shorts between signal wires and the supply rails, at x
+1,019 to 1,860 um and y 940 to 1,210 um in the band and the exit channel
+(for example ``VDD`` and ``u_crossbar/g_bit[9].u_slice/_0064_`` at 1,060.9
+um, 976.2 um), and the signal-to-signal shorts among them. With those 42
+boxes cut out the supplies come out apart. The report names the short at
+``_05_`` only because it names the joined group by one of its pins.
+
+Of the 568 pins over 1 ns at ss, most are long two-pin nets driven by wire
+buffers, which the global route's estimate had put at 0.55 to 0.78 ns
+after its repair: on signal nets over 300 um this run's extraction at ss
+gives 1.26 times the estimated wire capacitance and 1.65 times the
+resistance (median). The slow repair sessions now use per-layer values
+fitted to this extraction (``flow/gila_tpg/slow_layer_rc.tcl``, commit
+431d16a).
 
 On the same layout the project's checks gave: scan shift on the final
 netlists, the four-state simulation on the RTL, the banks' clock order and
