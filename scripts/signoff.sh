@@ -18,6 +18,10 @@ step scan-shift scripts/scan_shift.sh
 step four-state scripts/four_state.sh
 step flat-timing env FLAT_RC=signoff scripts/flat_timing.sh
 step targets openroad -no_init -exit scripts/check_targets.tcl
+for level in tower_pair gila_tpg; do
+    step pin-metal-$level "${PYTHON_EXE:-python3}" scripts/pin_metal.py \
+        build/$level/results/6_final.def build/$level/results/6_final.gds $level
+done
 step sram-read-path scripts/sram_read_window.sh read
 step sram-bank-clock scripts/sram_read_window.sh clock
 step handoff scripts/handoff.sh
