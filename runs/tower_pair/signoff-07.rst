@@ -14,7 +14,7 @@ signoff/tower_pair.toml -j 4 --record`` ended:
    SIGNOFF PASS tower_pair: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
 
 with the figures of run ``tower_pair-signoff-06`` (setup +0.072 ns, hold
-+0.077 ns, 19.6 mW), in about 11 minutes.
++0.077 ns, 19.6 mW), in about 6.5 minutes.
 
 ``scripts/pin_metal.py`` measures the drawn metal under each signal pin of
 the GDS:
