@@ -57,6 +57,16 @@ switch $::env(REPAIR_STEP) {
   }
   setup {
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    # The repaired nets are legalized and routed before the timing repair,
+    # as in the flow's own repair after global routing. In one incremental
+    # round the global router's edge usage underflowed at the first timing
+    # move on the global route of run gila_tpg-route-17 (GRT-0229, usage
+    # 65535).
+    if {$routed} {
+      detailed_placement
+      global_route -end_incremental -allow_congestion
+      global_route -start_incremental
+    }
     parasitics
     repair_timing -setup -setup_margin 0.0 -skip_last_gasp
   }
