@@ -36,7 +36,7 @@ gila_tpg_final_after := route
 
 # timing repair after the clock tree and on the global route, one corner
 # and mode a session
-gila_tpg_repair_inputs := flow/gila_tpg/repair.sh flow/gila_tpg/repair.tcl flow/gila_tpg/slow_layer_rc.tcl flow/gila_tpg/bank_trim.tcl flow/gila_tpg/bank_clock.tcl flow/common/padding.tcl constraints/gila_tpg/func.sdc constraints/gila_tpg/shift.sdc constraints/gila_tpg/clocks.sdc constraints/gila_tpg/interface.sdc
+gila_tpg_repair_inputs := flow/gila_tpg/repair.sh flow/gila_tpg/repair.tcl flow/gila_tpg/bank_trim.tcl flow/gila_tpg/bank_clock.tcl flow/common/padding.tcl constraints/gila_tpg/func.sdc constraints/gila_tpg/shift.sdc constraints/gila_tpg/clocks.sdc constraints/gila_tpg/interface.sdc
 
 .PHONY: gila_tpg-hold gila_tpg-grt
 gila_tpg-hold: gila_tpg-cts

@@ -8,13 +8,6 @@ read_db $::env(REPAIR_INPUT)
 set ::clock_tree_built 1
 source $::env(REPAIR_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-# The kit's wire values come close to sign-off's fast extraction but fall
-# well short of its slow one, so the slow sessions take values of their own
-# (slow_layer_rc.tcl). Only the global-route estimate follows them, since
-# set_wire_rc has already copied the kit's values for the placement estimate.
-if {$::env(CORNERS) eq "slow"} {
-  source [file join [file dirname [info script]] slow_layer_rc.tcl]
-}
 set_propagated_clock [all_clocks]
 set session "$::env(REPAIR_STEP) $::env(CORNERS) $::env(REPAIR_MODE)"
 # The kit's cells that the flow bars, among them probe_p_8 and probec_p_8,
