@@ -275,6 +275,35 @@ blockages outside the band, which keep the global placer from packing logic
 into them. Repair and legalization may still put cells there. The exit
 channel, the band, the spine, the strips and the west margin are open.
 
+Three soft blockages limit the global placer to 25% of their area where the
+band and the spine meet the exit channel (``flow/gila_tpg/strip_blockages.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Junction
+     - Box (um)
+     - Violations left after iteration 14 of run ``gila_tpg-route-16``
+   * - band, south edge of the exit channel
+     - 1003 to 1123, 913 to 993
+     - 378
+   * - band, north edge of the exit channel
+     - 1003 to 1203, 1194 to 1284
+     - 377
+   * - spine, south edge of the exit channel
+     - 1746 to 1846, 913 to 1033
+     - 258
+
+The three boxes cover 39,600 um2 and held 1,013 of that run's 1,489
+violations (2,591 of 4,695 after iteration 10), at cell densities of 0.29 to
+0.41, no higher than the crossbar's own 0.45. The buses of the band and the
+spine turn into the exit channel there, and the router ran out of ``met1``
+and ``met2`` among the cells' pins. With the blockages the global placer
+leaves the boxes at 0.07. The legalizer's check refused the boxes as
+``create_blockage -max_density`` makes them (``DPL-0004`` on the 465 tap
+cells inside), so they are made as soft database blockages with a density
+limit.
+
 Before global placement ``flow/gila_tpg/read_registers.tcl`` puts the read
 registers of each bank into the rows just outside its keep-out, each at the
 x of the dout pin that it samples, filling the rows outward from the bank
@@ -443,8 +472,21 @@ legalization was padded, gave:
      - -0.043
      - +0.050
 
-Global routing (``flow/gila_tpg/global_route.tcl``) runs 30 rip-up
+Global routing (``flow/gila_tpg/global_route.tcl``) runs 50 rip-up
 iterations with ``met1`` to ``met4`` derated by 10% and ``met5`` not at all.
+With the junction blockages, 30 iterations left one overflowed gcell edge
+and the flow's incremental route after the power recovery then stopped
+(``GRT-0116``). The stock derating of 20% on ``met1`` to ``met4``, tried on
+the clock tree of run ``gila_tpg-route-16`` in a scratch session, overflowed
+2,559 gcell edges after 20 iterations against 1,531 at 10% in the same kind
+of session, and 0.3 on ``met1`` and ``met2`` with 0.2 on ``met3`` and
+``met4`` overflowed 13,393. Most of those edges (1,594, 10,573 and 1,343)
+lie over the banks, where only ``met5`` runs horizontally: nets pushed out
+of the channels cross the bank rows there. These scratch sessions differ
+from the flow's stage (3 threads, no antenna repair), and the one at 10%
+later stopped in the router (``GRT-0183``, heap underflow) after it dropped
+a clock net's non-default rule, so they compare the settings with each
+other and not with the flow's route. The derating stays at 10%.
 Clock nets keep the tree's non-default rules, and the flow's own
 ``global_route`` procedure and incremental routes are used as shipped. With
 the repair buffers after placement set at a slew margin of 20% in place of
