@@ -86,3 +86,11 @@ repair's unbuffering move left out (``-sequence
 -0.033 ns in its own estimate, so the edge usage that underflows is the
 global router's after an unbuffering. The fitted values are kept in the
 history (commit 431d16a) and are not in the flow.
+
+The hold sessions that follow ran on that database with the same values at
+slow (2 threads, scratch folder): hold at or above +0.047 ns in both modes
+and corners, with 165, 82 and 51 hold buffers at slow ``func``, slow
+``shift`` and fast ``func``, and no router stop. The estimate then still had
+167 pins over the slew limit at slow, led by the scan-enable pins of the
+read clock gates (``u_read0/u_read_b_gate/u_cell_north/SCE``, 1.59 ns). None
+of this was routed.
