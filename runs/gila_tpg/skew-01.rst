@@ -57,7 +57,7 @@ registers against the core's mean at ss went from -0.59 to +0.33 ns (65 over
 route of that database from -0.93 to +0.48 ns (260 over) to -0.10 to
 +0.32 ns (none over). The hold repair added 302 buffers against 636.
 
-Trial ``next-01`` ran the flow at commit bfbe80b with this change on the
+Trial ``next-01`` ran the flow at commit b8deb56 with this change on the
 placement of run ``gila_tpg-route-17`` (junction blockages) at 4 threads:
 clock tree, hold stage, the global-route stage with its antenna repair
 (0 overflowed gcell edges, 5.47 m) and its repair sessions (setup +1.065 ns
