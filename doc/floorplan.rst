@@ -344,11 +344,27 @@ in order:
   loads, at 1.57 ns of slew at the slow corner against the 1.0 ns limit.
   In a trial on the clock tree of run ``gila_tpg-route-12b`` the command
   buffered 17 nets with 42 cells and left no clock pin over 1.0 ns (run
-  record ``route-12``).
+  record ``route-12``). The buffers are legalized before the tree is read
+  again, since some stand over the banks until then.
 - It moves each read clock gate to the tree net within 400 um that arrives
   earlier by its registers' excess over the core registers' mean arrival,
   because on a leaf its registers came a gate and a subtree late (Gila-TPG
-  design review, item R23).
+  design review, item R23). A gate whose feed runs across a bank gets a
+  ``clkbuf_16`` at the bank corner nearest the feed's source, so that the
+  estimate follows the wire round the bank, and that buffer is hung on the
+  net that puts the gate's registers on the core's mean.
+- It delays each group of registers on port paths until its mean arrival is
+  0.05 to 0.35 ns after the core registers' mean at the slow corner, with
+  delay cells ahead of a clock gate whose registers are mostly port
+  registers, or a buffer of their own for port registers on an ungated
+  leaf. Sign-off holds each of them within 500 ps of the mean of all the
+  core's registers. The tree builder hangs the link gates on leaves of the
+  macro tree, and on run ``gila_tpg-route-16`` 391 of the 588 port
+  registers were outside at ss. The window lies late because that run's
+  link registers came about 0.3 ns earlier on the routed top than on the
+  placement's estimate. On the global route of trial ``next-01`` every port
+  register is within 0.47 ns at ss (run record ``skew-01``); no routed run
+  has the change yet.
 - It gives each bank clock pin a ``clkbuf_16`` of its own, fed from the
   clock net of the read clock gate above the latest of the 64 read
   registers that its port's ``dout`` pins reach, through up to eight
