@@ -30,6 +30,9 @@ attempts:
      - the flow's incremental route after power recovery, ``GRT-0116``
      - one gcell edge left after 30 rip-up iterations (69 units over in
        the layer assignment); 50 iterations (a082d0f)
+   * - a082d0f
+     - stopped by hand in the antenna repair
+     - to take in the slow sessions' fitted wire values (431d16a)
    * - 431d16a
      - setup session on the global route, ``GRT-0229`` (edge usage 65535)
      - with the slow sessions on wire values fitted to sign-off's
@@ -38,9 +41,11 @@ attempts:
      - ran to the end
      -
 
-Synthesis, floorplan, placement and the clock tree are those of the second
-attempt (commit 95d967b), the global route that of the third (commit
-a082d0f), whose repair sessions were then run again by hand with
+Synthesis and floorplan are route-16's, kept by their stamps. Global
+placement, placement, the clock tree and the hold stage are those of the
+second attempt (commit 95d967b). The global route and its antenna repair
+are those of the attempt at commit 431d16a (50 rip-up iterations), whose
+repair sessions were then run again by hand with
 ``flow/gila_tpg/repair.sh route`` at commit 4d859fe and the kit's wire
 values (the setup session legalizes and routes the nets of
 ``repair_design`` before its timing repair), and the detailed route and
