@@ -273,10 +273,12 @@ banks and partitions and keeps cells off the banks' supply rings. The 60 um
 channels between bank rows 0 and 1 and rows 2 and 3 carry soft placement
 blockages outside the band, which keep the global placer from packing logic
 into them. Repair and legalization may still put cells there. The exit
-channel, the band, the spine, the strips and the west margin are open.
+channel, the band, the spine, the strips and the west margin carry no
+blockage but the three below.
 
 Three soft blockages limit the global placer to 25% of their area where the
-band and the spine meet the exit channel (``flow/gila_tpg/strip_blockages.tcl``):
+band meets the exit channel and at the channel's east end
+(``flow/gila_tpg/strip_blockages.tcl``):
 
 .. list-table::
    :header-rows: 1
@@ -290,19 +292,32 @@ band and the spine meet the exit channel (``flow/gila_tpg/strip_blockages.tcl``)
    * - band, north edge of the exit channel
      - 1003 to 1203, 1194 to 1284
      - 377
-   * - spine, south edge of the exit channel
+   * - east end of the exit channel, west of the spine, at bank 3's
+       northeast corner
      - 1746 to 1846, 913 to 1033
      - 258
 
-The three boxes cover 39,600 um2 and held 1,013 of that run's 1,489
-violations (2,591 of 4,695 after iteration 10), at cell densities of 0.29 to
-0.41, no higher than the crossbar's own 0.45. The buses of the band and the
-spine turn into the exit channel there, and the router ran out of ``met1``
-and ``met2`` among the cells' pins. With the blockages the global placer
-leaves the boxes at 0.07. The legalizer's check refused the boxes as
-``create_blockage -max_density`` makes them (``DPL-0004`` on the 465 tap
-cells inside), so they are made as soft database blockages with a density
-limit.
+The three boxes cover 39,600 um2, 31,632 um2 of it in rows, and held 1,013
+of that run's 1,489 violations (2,591 of 4,695 after iteration 10), 665 of
+them on ``met1`` and 329 on ``met2``. On route-16's repaired global route
+the cells filled 0.50, 0.47 and 0.39 of their rows, against 0.48 in the exit
+channel east of the band. The buses of the band and the spine turn into
+the exit channel there, and the router ran out of ``met1`` and ``met2``
+among the cells' pins. The boxes were drawn round that run's clusters, and
+neither their size nor the 25% limit was derived or swept. In run
+``gila_tpg-route-17`` the global placer left them at 0.08 to 0.10, and
+after legalization, the confinement of the crossbar's cells and the
+repairs, which do not see soft blockages, they stood at 0.18 to 0.24. The
+legalizer's check refused the boxes as ``create_blockage -max_density``
+makes them (``DPL-0004`` on the 465 tap cells inside), so they are made as
+soft database blockages with a density limit.
+
+In route-17 detailed routing ended at 475 violations after iteration 14 in
+2 h 8 min, against 1,489 in 3 h 36 min for route-16 (run record
+``route-17``). 127 of them lie in the boxes, all within about 30 um of the
+corners of banks 3 and 5 that the east and north boxes hold, where no cell
+stands. Some moved out of the boxes: 73 lie just east of the band's south
+box (x 1,150 to 1,210 um, y 955 to 1,010 um), where route-16 had none.
 
 Before global placement ``flow/gila_tpg/read_registers.tcl`` puts the read
 registers of each bank into the rows just outside its keep-out, each at the
@@ -491,8 +506,11 @@ legalization was padded, gave:
 Global routing (``flow/gila_tpg/global_route.tcl``) runs 50 rip-up
 iterations with ``met1`` to ``met4`` derated by 10% and ``met5`` not at all.
 With the junction blockages, 30 iterations left one overflowed gcell edge
-and the flow's incremental route after the power recovery then stopped
-(``GRT-0116``). The stock derating of 20% on ``met1`` to ``met4``, tried on
+in the congestion report and a total overflow of 69 in the layer
+assignment (60 on ``met3``), and the flow's incremental route after the
+power recovery then stopped (``GRT-0116``). With 50, run
+``gila_tpg-route-17`` had no overflow after 34, with every clock net on its
+non-default rule. The stock derating of 20% on ``met1`` to ``met4``, tried on
 the clock tree of run ``gila_tpg-route-16`` in a scratch session, overflowed
 2,559 gcell edges after 20 iterations against 1,531 at 10% in the same kind
 of session, and 0.3 on ``met1`` and ``met2`` with 0.2 on ``met3`` and
