@@ -113,9 +113,9 @@ export HOLD_SLACK_MARGIN = 0.05
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_HOME)/global_route.tcl
 # The first global route may finish with overflow, so that a congested
 # placement reaches detailed routing and shows where it fails. With the
-# junction blockages one gcell edge was left after 30 rip-up iterations, and
-# the flow's incremental route after it stopped (GRT-0116, run record
-# route-17).
+# junction blockages 30 rip-up iterations left one gcell edge and 69 units of
+# overflow in the layer assignment, and the flow's incremental route after
+# it stopped (GRT-0116); 50 cleared it after 34 (run record route-17).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose -allow_congestion
 # Setup, slew and hold are repaired on the global route by repair.sh, one
 # corner and mode a session, in place of the flow's repair with both corners

@@ -23,12 +23,13 @@ foreach bottom [bank_row_bottoms] {
 }
 puts "east strip placement blockages: $blockages"
 
-# junctions of the band and spine with the exit channel
+# junctions of the band with the exit channel, and the channel's east end
 # Where the band's and the spine's buses turn into the exit channel the
 # detailed router left 1,013 of its 1,489 violations after iteration 14, in
-# three boxes of 39,600 um2 at a cell density no higher than the crossbar's
-# own (run gila_tpg-route-16). The global placer fills each box to a quarter
-# at most, so that met1 and met2 there are left to the turning wires.
+# three boxes of 39,600 um2 whose cells filled 0.39 to 0.50 of their rows,
+# about as much as the rest of the crossbar (run gila_tpg-route-16). The
+# global placer fills each box to a quarter at most, so that met1 and met2
+# there are left to the turning wires.
 set exit_bottom [expr {[lindex [bank_row_bottoms] 1] + $bank_height}]
 set exit_top [lindex [bank_row_bottoms] 2]
 set band_east [lindex $band 1]
