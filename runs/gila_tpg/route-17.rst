@@ -172,3 +172,32 @@ three iterations) put in 913 diodes and took the antenna nets from 454 to
 74, but the router started again from 19,132 violations and stood at 5,714
 after three iterations (21 minutes). The repair stays held back
 (``SKIP_ANTENNA_REPAIR_POST_DRT``) until detailed routing ends near zero.
+
+Review
+------
+
+An independent review of the change, from the requirements and the plan,
+counted route-16's reports again and agreed with the figures above. It
+found that:
+
+- some violations moved rather than went away: 73 lie just east of the
+  band's south box (x 1,150 to 1,210 um, y 955 to 1,010 um), against none
+  on route-16, and 49 west of the east box (x 1,690 to 1,745 um), against
+  7; the 74 left in the east box lie within about 30 um of bank 3's
+  northeast corner (1,786.1 um, 953.0 um) and the north box's 53 at bank
+  5's southwest corner, where a density limit has no cells to move;
+- the crossbar spread into the band south of the exit channel (461 cells
+  against 177 on the repaired global route) and the spine (3,069 against
+  2,846);
+- the crossbar's selection stage has less margin: with the flow's SPEF at
+  slow its worst slack is +0.12 ns against +0.43 ns on route-16 (50
+  endpoints under 1 ns against 28). On the worst path, from
+  ``u_read3/entry_a[0]`` to ``u_crossbar/slot_half[244]``, the data path is
+  unchanged (10.28 against 10.24 ns) but the launch register moved 5 um
+  north, past bank 3's middle, so ``pre_cts.tcl`` gave it the north copy of
+  its read clock gate, whose leaf stands in the exit channel, and its clock
+  came 0.80 ns later. Whether the blockages caused either is not settled,
+  since the run also changed the global-route repair;
+- the bank 3 and bank 5 read registers at the exit channel's edges did not
+  move, and the floorplan check, the scan zones and the outline are
+  unaffected.
