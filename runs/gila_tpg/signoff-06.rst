@@ -57,9 +57,10 @@ one net) to ``u_crossbar/slot_half[305]``. The reset path into the
 partitions no longer misses: its two delay cells from the clock tree's
 repair are still in this run, whose tree predates commit 506e05e. The hold
 misses are a table address into bank 3 at ss and two crossbar inputs at ff.
-The port skew is that of the old tree, led now by one late read register
-on bank 1's crossed feed; the run has neither the port-register delays nor
-the feeds round the banks of commit 0a2bc64.
+The port skew is that of the old tree, led now by a read register of bank
+1 (``u_read1/read_a[31]`` at 4.891 ns against the core's mean of
+5.538 ns); the run has neither the port-register delays nor the feeds round
+the banks of commit 0a2bc64.
 
 Project checks on route-17 (logs outside the repository):
 
