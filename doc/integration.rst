@@ -145,12 +145,14 @@ Pins
 
 Pins on horizontal edges are 0.28 x 1.0 um and those on vertical edges
 1.0 x 0.3 um, each at the outline. Positions are those of the routed
-database of run ``gila_tpg-route-16``, as its abstract gives them. In its
-GDS the full pin rectangle is drawn only on the pin layers (``met2.pin``
-and ``met3.pin``), and the drawn metal covers part of each pin, down to 5%
-of ``tp_data[10]``. On ``tp_valid`` it ends at x = 2035.5 um, 0.5 um short
-of the notch. The chip's wiring must therefore be checked to reach the
-drawn metal and not only the pin shape.
+database of run ``gila_tpg-route-17``, as its abstract gives them. The GDS
+of both levels is written with the kit's LEF/DEF layer map, so each pin is
+drawn in metal over its full rectangle as well as on its pin layer
+(``met2.pin``, ``met3.pin``): all 455 signal pins of the top and all 285 of
+the partition (``scripts/pin_metal.py`` on runs ``gila_tpg-route-17`` and
+``tower_pair-signoff-07``). With the platform's map of earlier runs the
+drawn metal covered 5% to 54% of a top pin and stopped short of the
+outline.
 
 Serializer-side pin order
 ~~~~~~~~~~~~~~~~~~~~~~~~~
