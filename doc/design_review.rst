@@ -376,3 +376,27 @@ specification now carries and the test or run that covers it.
      - run ``gila_tpg-route-16`` (every pin after its port's latest
        register at both corners on the global route,
        ``scripts/sram_read_window.sh clock``) and its sign-off
+   * - R27
+     - Detailed routing of the top did not converge where the buses of the
+       band and the spine turn into the exit channel: after iteration 14 of
+       run ``gila_tpg-route-16``, 1,013 of the 1,489 violations lay in three
+       boxes of 39,600 um2 at the band's two junctions with the channel and
+       at the channel's east end, 665 of them on ``met1`` and 329 on
+       ``met2``, with the cells there about as dense as the rest of the
+       crossbar.
+     - high
+     - Soft blockages limit the global placer to 25% in the three boxes
+       (Top-level floorplan, section Keep-outs, blockages and padding), and
+       the global route runs 50 rip-up iterations. Run ``gila_tpg-route-17``
+       ended detailed routing at 475 violations in 2 h 8 min against 1,489
+       in 3 h 36 min, 127 of them in the boxes at bank corners where no
+       cell stands. An independent review found the counts right and the
+       outline, scan zones and floorplan check unaffected; it found that
+       some violations moved just outside the boxes, that the boxes were
+       drawn round one run's clusters, and that the crossbar's selection
+       stage has less margin on route-17 (+0.12 ns with the flow's SPEF
+       against +0.43 ns), partly through a launch register that took the
+       other copy of its read clock gate.
+     - run ``gila_tpg-route-17`` and sign-off run ``gila_tpg-signoff-06``
+       (setup -0.307 ns on the crossbar selection stage, 440 routing
+       markers)
