@@ -57,3 +57,9 @@ gila_tpg-route-15,gila_tpg,stopped in the bank clock trim on the global route (F
 gila_tpg-route-16,gila_tpg,detailed routing with slew margin 20% and clock rules kept (1489 violations after iteration 14 in 3 h 36 min; 454 antenna nets),0.116,0.000,0.032,0,1489,,b834325
 gila_tpg-signoff-05,gila_tpg,sign-off of route-16 (SIGNOFF FAIL; 23 passed; failed routing antenna drc lvs slack clocks electrical),-0.782,1.536,-0.072,0,1489,421098,00342f5
 gila_tpg-eco-03,gila_tpg,trial: routed-database repair on route-16 to router iteration 3 (slow session setup -0.313 to -0.082 ns; 2859 violations; fast session stopped EST-0104),-0.082,,0.031,,2859,,59cd997
+tower_pair-signoff-07,tower_pair,final with the kit's layer map drawing every pin in metal (SIGNOFF PASS; 28 passed; 285 of 285 pins drawn),0.072,0.000,0.077,0,0,189297,164c364
+gila_tpg-rc-01,gila_tpg,trial: slow sessions on wire values fitted to sign-off's extraction (setup session stopped GRT-0229 on route-17's global route; ran with the unbuffering move left out),-0.033,,0.047,,,,431d16a
+gila_tpg-eco-04,gila_tpg,trial: routed-database repair on route-16 with extraction sessions of its own (slow setup -0.313 to -0.081 ns; hold +0.039 slow and +0.031 fast; 2783 violations after three iterations a session),-0.081,,0.031,,2783,,9121f22
+gila_tpg-route-17,gila_tpg,detailed routing with junction blockages and 50 rip-up iterations (475 violations after iteration 14 in 2 h 8 min; 497 antenna nets),0.915,0.000,0.052,0,475,,192f624
+gila_tpg-next-01,gila_tpg,trial: flow with setup-only tree repair and port registers to the core's mean on route-17's placement through the repaired global route (no port register over 500 ps at ss),1.065,0.000,0.050,0,,,b8deb56
+gila_tpg-signoff-06,gila_tpg,sign-off of route-17 (SIGNOFF FAIL; 23 passed; failed routing antenna drc lvs slack clocks electrical),-0.307,3.707,-0.074,0,475,420300,05bf676
