@@ -190,13 +190,13 @@ and with it sign-off's mutant check catches mutant 92 by that test
 the proposed configuration, run ``xmut92``).
 
 The partition is signed off. Its whole run (``signoff run
-signoff/tower_pair.toml --record``, run ``tower_pair-signoff-06``, commit
-``6fc19a3``) gave SIGNOFF PASS with 28 checks, the gate-level simulation of
+signoff/tower_pair.toml --record``, run ``tower_pair-signoff-07``, commit
+``164c364``) gave SIGNOFF PASS with 28 checks, the gate-level simulation of
 the benches among them, with +0.072 ns of setup and +0.077 ns of hold. The
-top is not signed off. Its last whole run, ``gila_tpg-signoff-05`` on the
-GDS of run ``gila_tpg-route-16``, gave SIGNOFF FAIL with 23 checks passed,
+top is not signed off. Its last whole run, ``gila_tpg-signoff-06`` on the
+GDS of run ``gila_tpg-route-17``, gave SIGNOFF FAIL with 23 checks passed,
 and routing, antenna, drc, lvs, slack, clocks and electrical failed (run
-record ``signoff-05``). Its gate-level runs of the bench's ``route`` test
+record ``signoff-06``). Its gate-level runs of the bench's ``route`` test
 on the final netlist printed a bank latency of 7 cycles, and every
 gate-level run passed. Each miss stands in ``signoff/pending`` with its
 figure.
@@ -208,7 +208,9 @@ The checks below cover what sign-off does not. ``make signoff``
 (``scripts/signoff.sh``) rebuilds both levels from an empty build folder and
 runs sign-off and every one of them, and it has not been run end to end.
 Each check was seen to fail on the input given in the table. Every check
-in the table was run on the build of ``gila_tpg-route-16``.
+in the table was run on the build of ``gila_tpg-route-17``, except the
+four-state simulation, which runs on the RTL and was last run on the build
+of ``gila_tpg-route-16``.
 
 .. list-table::
    :header-rows: 1
@@ -224,8 +226,8 @@ in the table was run on the build of ``gila_tpg-route-16``.
        partitions, and compares each chain's length with its count of scan
        flops
      - all six chains pass on the final netlists of run
-       ``gila_tpg-route-16`` and of the partition of
-       ``tower_pair-signoff-06`` (4,019 and 2,277 flops, 315 s)
+       ``gila_tpg-route-17`` and of the partition of
+       ``tower_pair-signoff-07`` (4,019 and 2,277 flops, 375 s)
      - a cut, swapped or inverted link, an open ``SCD``, a missing netlist
    * - ``scripts/four_state.sh``
      - Starts both levels from all-X in Icarus, releases each reset after
@@ -250,36 +252,43 @@ in the table was run on the build of ``gila_tpg-route-16``.
      - Holds the plain channels between the partitions to 40 um and the two
        levels' static drop to 3% per rail, and reports the partition's
        starting utilization and the cells as placed
-     - passes on run ``gila_tpg-signoff-05``: drop 0.054% on ``VDD`` and
-       0.055% on ``VSS``, channels 39.94 and 40.00 um, 82,312 cells at all
-       levels (1.11 of the estimate of 74,000)
+     - passes on run ``gila_tpg-signoff-06``: drop 0.054% on ``VDD`` and
+       0.055% on ``VSS``, channels 40.00 um, 82,362 cells at all levels
+       (1.11 of the estimate of 74,000)
      - a moved partition, a missing bank, a drop over 3%
    * - ``scripts/check_floorplan.tcl``
      - Holds the placed databases to the targets of the Top-level
        floorplan, section Floorplan check
      - passes on the partition in CI, and on the placement that run
-       ``gila_tpg-route-16`` was built from (4,019 scan flops, no cell in
+       ``gila_tpg-route-17`` was built from (4,019 scan flops, no cell in
        a keep-out or plain channel)
      - a flipped bank, a moved partition (run record ``place-01``)
    * - ``scripts/sram_read_window.sh read``
      - Times every bank port's read path at the slow corner on a slow view
        characterized from the kit's netlist in ngspice and on the derated
        typical view
-     - fails on the routed layout of run ``gila_tpg-route-16`` (the flow's
-       parasitics): 14 of the 16 ports miss on the estimated view, worst
-       -3.687 ns on bank 2 port 1, and the typical view passes by at least
-       +0.976 ns
+     - fails on the routed layout of run ``gila_tpg-route-17`` (the flow's
+       parasitics): 15 of the 16 ports miss on the estimated view, worst
+       -3.162 ns on bank 2 port 1, and the typical view passes by at least
+       +1.203 ns
      - the design itself, on the estimated view
    * - ``scripts/sram_read_window.sh clock``
      - Compares each bank's clock-pin arrival with its latest read
        register, slow and fast corner each loaded alone
-     - passes on the routed layout of run ``gila_tpg-route-16`` (the
-       flow's parasitics): every bank 0.33 to 0.54 ns after its latest
-       read register at slow and 0.12 to 0.20 ns at fast
+     - passes on the routed layout of run ``gila_tpg-route-17`` (the
+       flow's parasitics): every bank 0.40 to 0.54 ns after its latest
+       read register at slow and 0.13 to 0.19 ns at fast
      - the clock-tree database of run ``gila_tpg-route-13`` with bank 3's
        clock pins moved ahead of its five delay cells: bank 3 clocked 1.581
        ns (slow) and 0.567 ns (fast) before its latest read register, two
        failures, exit status 1
+   * - ``scripts/pin_metal.py``
+     - Measures the drawn metal under every signal pin of a level's GDS
+       against the pin's rectangle in the DEF
+     - passes on the GDS of run ``gila_tpg-route-17`` (455 of 455 pins fully
+       drawn) and of the partition of ``tower_pair-signoff-07`` (285 of 285)
+     - the partition's GDS of ``tower_pair-signoff-06``, written with the
+       platform's layer map: 0 of 285 pins fully drawn, exit status 1
 
 The four-state run has every reset asserted together or ``axi_rst_n``
 first. When ``axi_rst_n`` falls 7 or 8 core cycles after ``rst_n``,
