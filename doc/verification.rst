@@ -242,11 +242,11 @@ of ``gila_tpg-route-16``.
      - Times the top with the four partitions as their own netlists and
        SPEF, one ``sta`` run for each mode and corner, and compares the
        boundary with the partition's timing views
-     - fails on the final netlists of run ``gila_tpg-route-16`` with the
-       parasitics of ``gila_tpg-signoff-05``, as the top does: setup
-       -0.515 ns at slow in ``func`` (64 endpoints, -0.782 ns on 2 through
-       the partition's views), hold -0.037 ns at slow (5) and -0.015 ns at
-       fast (6) in both modes, 10 failures in 327 s
+     - fails on the final netlists of run ``gila_tpg-route-17`` with the
+       parasitics of ``gila_tpg-signoff-06``, as the top does: setup
+       -0.307 ns at slow in ``func`` (26 endpoints, the same through the
+       partition's views), hold -0.074 ns at slow (7) and -0.016 ns at fast
+       (2) in both modes, 10 failures in 304 s
      - a missing cell, an unannotated net, a missing SPEF, negative slack
    * - ``scripts/check_targets.tcl``
      - Holds the plain channels between the partitions to 40 um and the two
