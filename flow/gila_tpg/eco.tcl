@@ -21,18 +21,13 @@ set block [ord::get_db_block]
 # itself on a routed database it reroutes them through the incremental global
 # router, which stopped on the top's few overflowed gcell edges (GRT-0232).
 # Every other net keeps the parasitics that eco_extract.tcl wrote from this
-# database in a session of its own. Extracted here, the wires rewritten by
-# the extraction had to be put back, and the estimator then held every net
-# as changed, so the fast session stopped at its first repair (EST-0104, run
-# record eco-03).
+# database in a session of its own, which also reports the slack before.
+# Fillers go before the estimator starts: removed after it, they left it
+# inconsistent and the fast session stopped at its first repair (EST-0104,
+# run record eco-03).
 remove_fillers
 estimate_parasitics -placement
 read_spef $::env(ECO_SPEF)
-puts "eco $corner before:"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
-report_check_types -max_slew -max_capacitance -violators -format end
 
 # masters of every instance, and the pins of every signal net, before the
 # repair
