@@ -9,8 +9,8 @@ and registers are given in the Gila-TPG interface description, and the port
 budgets are derived in Timing constraints.
 
 The partition is signed off (run ``tower_pair-signoff-07``, SIGNOFF PASS),
-and the same database, streamed with the earlier layer map, passed the
-release bars in run ``tower_pair-release-02``. The top is not signed off.
+and the same layout passed the release bars in run
+``tower_pair-release-03``. The top is not signed off.
 Its views come from the route of run ``gila_tpg-route-17``, on which
 sign-off run ``gila_tpg-signoff-06`` gave SIGNOFF FAIL (section Open
 items).

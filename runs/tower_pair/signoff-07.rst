@@ -37,3 +37,16 @@ In the merged top GDS of run ``gila_tpg-route-16`` the top's wires reached
 partition's drawn metal by 0.13 to 0.2 um and 16 landed on pins with none.
 The top's LVS treats the partition as a black box, so it did not show this.
 The top's GDS from the new map has not been signed off yet.
+
+Release bars (tower_pair-release-03)
+------------------------------------
+
+``signoff run signoff/tower_pair.toml --release -j 8`` on the same layout,
+at commit 98c985f, ended in 4 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS tower_pair: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+with the outline goal passing, as in run ``tower_pair-release-02`` on the
+GDS of the earlier layer map.

@@ -15,7 +15,7 @@ form the primitives. The partition is signed off; the top is not.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| sign-off of the partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks, with port budgets from the routed top's arrivals and views written per corner with sign-off's extraction, on a GDS whose pins are all drawn in metal; the release bars passed on the earlier GDS (29 checks, the outline goal among them) | `tower_pair-signoff-07` (164c364), `tower_pair-release-02` (7467422) |
+| sign-off of the partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks, with port budgets from the routed top's arrivals and views written per corner with sign-off's extraction, on a GDS whose pins are all drawn in metal; the release bars pass too (29 checks, the outline goal among them) | `tower_pair-signoff-07` (164c364), `tower_pair-release-03` (98c985f) |
 | core clock, slow corner, partition | 12.475 ns | +0.072 ns setup, +0.077 ns hold at sign-off on the routed layout | `tower_pair-signoff-07` |
 | partition outline | 312,000 um2 | 650 x 480 um, 312,000 um2 | same |
 | core clock, slow corner, top | 12.475 ns | setup -0.307 ns at sign-off on the routed layout (26 of 9,890 endpoints, crossbar selection), +0.915 ns after repair on the global route | `gila_tpg-signoff-06`, `gila_tpg-route-17` |
