@@ -63,3 +63,4 @@ gila_tpg-eco-04,gila_tpg,trial: routed-database repair on route-16 with extracti
 gila_tpg-route-17,gila_tpg,detailed routing with junction blockages and 50 rip-up iterations (475 violations after iteration 14 in 2 h 8 min; 497 antenna nets),0.915,0.000,0.052,0,475,,192f624
 gila_tpg-next-01,gila_tpg,trial: flow with setup-only tree repair and port registers to the core's mean on route-17's placement through the repaired global route (no port register over 500 ps at ss),1.065,0.000,0.050,0,,,b8deb56
 gila_tpg-signoff-06,gila_tpg,sign-off of route-17 (SIGNOFF FAIL; 23 passed; failed routing antenna drc lvs slack clocks electrical),-0.307,3.707,-0.074,0,475,420300,05bf676
+tower_pair-release-03,tower_pair,release bars on the GDS with drawn pin metal (SIGNOFF PASS; 29 passed; survivor 92 listed),0.072,0.000,0.077,0,0,189297,98c985f

@@ -50,3 +50,7 @@ at commit 98c985f, ended in 4 minutes:
 
 with the outline goal passing, as in run ``tower_pair-release-02`` on the
 GDS of the earlier layer map.
+The mutant survivor 92 (``load[0]`` inverted as the condition of the
+``error_history`` shift) is still listed, as in release-02: the partition's
+bench does not tell it from the right one, which stays a weakness of that
+bench.
