@@ -125,3 +125,23 @@ proc check_pins {} {
     }
     puts "check: every pin lies inside the die"
 }
+
+# A net that shares its name with a cell makes a written netlist that
+# netlist readers refuse (a cell and a wire of one name), and its parasitics
+# do not map by name.
+proc check_unique_names {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] 1
+    }
+    set clashes {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[dict exists $cells [$net getName]]} {
+            lappend clashes [$net getName]
+        }
+    }
+    if {[llength $clashes] > 0} {
+        error "check: [llength $clashes] nets share a cell's name: [lrange $clashes 0 4]"
+    }
+    puts "check: no net shares a cell's name"
+}

@@ -6,3 +6,6 @@ foreach obstruction [[ord::get_db_block] getObstructions] {
     $obstruction setIsSystemReserved 0
   }
 }
+
+source flow/common/checks.tcl
+check_unique_names

@@ -217,9 +217,12 @@ foreach gate [$block getInsts] {
   if {$corner eq {}} {
     continue
   }
+  # The net takes a name of its own: with the buffer's name, the written
+  # netlist held a cell and a wire of one name, which the sign-off's netlist
+  # reader refused, and its parasitics did not map (run release-1.0).
   set name [$gate getName]_feed
   set buffer [odb::dbInst_create $block $feed_master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_clk]
   $net setSigType CLOCK
   $buffer setLocation {*}[lrange $corner 1 2]
   $buffer setPlacementStatus PLACED
@@ -614,3 +617,6 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+
+source flow/common/checks.tcl
+check_unique_names
