@@ -42,8 +42,10 @@ proc net_pins { net } {
   return [lsort $pins]
 }
 set before [dict create]
+set places [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
+  dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
 }
 set pins_before [dict create]
 foreach net [$block getNets] {
@@ -59,13 +61,11 @@ if {$corner eq "slow"} {
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # new and resized cells move, the rest stay
-set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -73,6 +73,18 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+
+# Cells that moved count as changed too: nets whose cells only moved kept
+# their old wires, which then missed a pin, and the router stopped on them
+# (DRT-0206, run record eco-05).
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]
+      || [dict get $places $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+    lappend changed $inst
+  }
 }
 puts "eco $corner: [llength $changed] cells added or resized"
 
@@ -107,24 +119,28 @@ dict for {name net} $touched {
 }
 puts "eco $corner: [dict size $touched] nets to route again"
 
-# Fresh guides for every net, with the route stage's layer settings. The
-# incremental global router was tried first: while the resizer ran it
-# stopped on the routed top's few overflowed gcell edges (GRT-0232), with
-# congestion allowed or not. The detailed router keeps the nets that are
-# still routed and lays the nets without wires.
+# Guides for the nets to route again only: every other net keeps the
+# route stage's guides, which its wires follow, and the detailed router lays
+# only the nets without wires. Fresh guides for every net made the router
+# start again on the whole top (9,828 violations after its first iteration,
+# run record eco-03); with these it started from 7,913 (run record eco-05).
+# The incremental global router stopped on the few overflowed gcell edges
+# of route-16 while the resizer ran (GRT-0232).
 source $::env(FASTROUTE_TCL)
 set_global_routing_layer_adjustment met1-met4 0.1
 set_global_routing_layer_adjustment met5 0.0
+set_nets_to_route [dict keys $touched]
 global_route -allow_congestion -congestion_iterations 10 \
   -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion_$corner.rpt
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc_$corner.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
-# Antennas are counted, not repaired. repair_antennas takes every violating
-# net of the top, most of them left by the route stage: on run route-10 it
-# placed 8,449 diodes, moved 35,254 cells, and the router then refused the
-# guides (DRT-0352, run record eco-02).
+# Antennas are counted, not repaired. On run route-10 repair_antennas placed
+# 8,449 diodes, moved 35,254 cells, and the router then refused the guides
+# (DRT-0352, run record eco-02). With the other cells locked it put 1,084
+# diodes on route-17, and the router stood at 1,876 violations after nine
+# iterations (run record eco-05).
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas_$corner.rpt
 
 filler_placement $::env(FILL_CELLS)
