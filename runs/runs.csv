@@ -64,3 +64,4 @@ gila_tpg-route-17,gila_tpg,detailed routing with junction blockages and 50 rip-u
 gila_tpg-next-01,gila_tpg,trial: flow with setup-only tree repair and port registers to the core's mean on route-17's placement through the repaired global route (no port register over 500 ps at ss),1.065,0.000,0.050,0,,,b8deb56
 gila_tpg-signoff-06,gila_tpg,sign-off of route-17 (SIGNOFF FAIL; 23 passed; failed routing antenna drc lvs slack clocks electrical),-0.307,3.707,-0.074,0,475,420300,05bf676
 tower_pair-release-03,tower_pair,release bars on the GDS with drawn pin metal (SIGNOFF PASS; 29 passed; survivor 92 listed),0.072,0.000,0.077,0,0,189297,98c985f
+gila_tpg-eco-05,gila_tpg,trial: detailed routing again on route-17 (475 to 424 after iteration 8) and the routed-database repair with guides for the repaired nets only (7913 after iteration 0; 545 after iteration 9; stopped) and with antenna diodes among locked cells (1084 diodes; 1876 after iteration 9; stopped),,,,,545,,f227241

@@ -1,0 +1,93 @@
+Repair and antenna diodes on the routed top with the route's guides kept (gila_tpg-eco-05, trial)
+=================================================================================================
+
+Three trials on the routed database of run ``gila_tpg-route-17`` (475
+detailed-routing violations), each in a scratch folder at 4 threads, while
+the release run used the other cores. None ran to its end; each was stopped
+once its trend was plain.
+
+Detailed routing again on the routed database
+---------------------------------------------
+
+``detailed_route`` on route-17's ``5_2_route.odb``, with the database's own
+guides and no other change, keeps every wire and works only where the
+checker finds violations. Its first iteration read 1,015 violations (the
+route stage's last report counts 475), the next two changed nothing, and
+iterations 3 to 8 took 2.4 to 3.3 minutes each:
+
+.. code-block:: text
+
+   iteration   0     1     2     3    4    5    6    7    8
+   violations  1015  1015  1015  471  458  447  440  425  424
+
+More iterations of the same router take about 5% of the violations away
+per iteration on this database, so they are no way to zero.
+
+Guides for the repaired nets only
+---------------------------------
+
+The repair on the routed database (``flow/gila_tpg/eco.tcl``) gave every
+net fresh guides with a full global route, and the router then started
+again on the whole top (9,828 violations after its first iteration on
+route-16, run record ``eco-03``). With ``set_nets_to_route`` naming only
+the nets whose pins changed or whose cells moved, the global router lays
+only those, and every other net keeps the route stage's guides. The slow
+session (extraction of its own, ``func``) read setup +0.117 ns and hold
+-0.170 ns before the repair, resized 75 cells, added 30 buffers and 2 hold
+buffers (107 cells), and laid 310 nets again:
+
+.. code-block:: text
+
+   iteration   0     1     2     3     4    5    6    7    8    9
+   violations  7913  2948  2532  1111  890  829  692  637  600  545
+   minutes     2.3   1.6   0.9   4.5   3.5  2.7  3.0  3.0  5.6  9.1
+
+It was stopped after iteration 9, 70 violations above the route stage.
+Its own extraction found no setup miss, where sign-off reads -0.307 ns on
+the same layout (run ``gila_tpg-signoff-06``): the session's parasitics,
+from the flow's extraction rules, are not sign-off's, so the repair needs
+sign-off's parasitics of the same layout to see the crossbar's misses.
+
+Antenna diodes on the routed wires
+----------------------------------
+
+The same session with ``repair_antennas -diode_only`` on the routed wires,
+every unchanged cell locked so that the diodes are legalized among them,
+put in 1,084 diodes and left no antenna violation on the wires as they
+were. The cells to lay again grew to 1,199 and the nets to 809. Two nets
+whose cells only moved in the legalization kept their old wires, and the
+router stopped on them after iteration 3 (``DRT-0206``, "1 pin not
+visited"), so moved cells now count as changed. The second attempt:
+
+.. code-block:: text
+
+   iteration   0      1     2     3     4     5     6     7     8     9
+   violations  22886  7161  6316  3905  3342  2941  2626  2395  2076  1876
+   minutes     7.2    3.9   2.8   7.2   6.2   6.3   4.4   5.1   7.7   9.8
+
+It was stopped after iteration 9, four times the route stage's count, with
+about 10% less each iteration. The diodes stand in the crowded exit
+channel and band, where the router was short of ``met1`` already.
+
+Why the global route's antenna repair misses
+--------------------------------------------
+
+The flow's repair after global routing leaves about 25 nets, yet 497 break
+the rule after detailed routing on route-17. Of those 497, 482 have the
+same pins as before the repair sessions on the global route, so the nets
+were there when the antenna repair ran. A fresh global route of route-17's
+repaired database, diodes in place, finds 1,110 violating nets, of which
+172 are among the 497. The violations follow the wiring of each route,
+which the repair on the global route does not predict: half of the pins
+after detailed routing are over 1.6 times their limit, and a quarter over
+2.7 times, so a ratio margin of 30% would cover about 290 of the 640
+violating pins.
+
+Result
+------
+
+``flow/gila_tpg/eco.tcl`` now gives guides to the repaired nets only and
+counts moved cells as changed; the antenna repair stays out of it. The
+stage stays outside the chain to the final stage until a trial ends at or
+below the route stage's count, and its repair needs sign-off's parasitics
+of the same layout, which it does not read yet.
