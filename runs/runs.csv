@@ -65,3 +65,8 @@ gila_tpg-next-01,gila_tpg,trial: flow with setup-only tree repair and port regis
 gila_tpg-signoff-06,gila_tpg,sign-off of route-17 (SIGNOFF FAIL; 23 passed; failed routing antenna drc lvs slack clocks electrical),-0.307,3.707,-0.074,0,475,420300,05bf676
 tower_pair-release-03,tower_pair,release bars on the GDS with drawn pin metal (SIGNOFF PASS; 29 passed; survivor 92 listed),0.072,0.000,0.077,0,0,189297,98c985f
 gila_tpg-eco-05,gila_tpg,trial: detailed routing again on route-17 (475 to 424 after iteration 8) and the routed-database repair with guides for the repaired nets only (7913 after iteration 0; 545 after iteration 9; stopped) and with antenna diodes among locked cells (1084 diodes; 1876 after iteration 9; stopped),,,,,545,,f227241
+tower_pair-signoff-08,tower_pair,sign-off in the rebuild release-1 from an empty build folder (SIGNOFF PASS; 27 passed; lock not applicable in the clone),0.072,0.000,0.077,0,0,189297,1cc1464
+tower_pair-release-04,tower_pair,release bars on the rebuild release-1 (SIGNOFF PASS; 29 passed),0.072,0.000,0.077,0,0,189297,1cc1464
+gila_tpg-route-18,gila_tpg,detailed routing in the rebuild release-1 from an empty build folder (345 violations after iteration 14 in 1 h 57 min; 487 antenna nets; five feed nets named like their buffers),1.065,0.000,0.050,0,345,,1cc1464
+gila_tpg-signoff-07,gila_tpg,sign-off of route-18 in the rebuild release-1 (SIGNOFF FAIL; 15 passed; six checks stopped on the netlist's clashing names),-0.161,0.623,-0.344,0,345,417728,1cc1464
+gila_tpg-preview-01,gila_tpg,trial: sign-off of route-18's final database with the five feed nets renamed in a copy (SIGNOFF FAIL; 22 passed; failed routing antenna drc lvs slack clocks electrical and levels record of the copy),-0.161,0.623,0.016,0,345,417728,1cc1464

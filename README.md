@@ -9,27 +9,27 @@ The top level `gila_tpg` is an L-shaped block with the eight banks around
 the crossbar band, and four instances of the hardened partition `tower_pair`
 form the primitives. The partition is signed off; the top is not.
 
-![top level, cells of the routed database of run gila_tpg-route-17 (crossbar blue, link inputs orange, read logic green)](runs/gila_tpg/route-17.png)
+![top level, cells of the routed database of the rebuild release-1 (crossbar blue, link inputs orange, read logic green)](runs/release-1.png)
 
 ## Targets and results
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| sign-off of the partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks, with port budgets from the routed top's arrivals and views written per corner with sign-off's extraction, on a GDS whose pins are all drawn in metal; the release bars pass too (29 checks, the outline goal among them) | `tower_pair-signoff-07` (164c364), `tower_pair-release-03` (98c985f) |
-| core clock, slow corner, partition | 12.475 ns | +0.072 ns setup, +0.077 ns hold at sign-off on the routed layout | `tower_pair-signoff-07` |
+| sign-off of the partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks, in the rebuild from an empty build folder at 1cc1464, with port budgets from the routed top's arrivals and views written per corner with sign-off's extraction, on a GDS whose pins are all drawn in metal; the release bars pass on the same build (29 checks, the lock and the outline goal among them) | rebuild `release-1` (1cc1464), `tower_pair-signoff-07` (164c364) |
+| core clock, slow corner, partition | 12.475 ns | +0.072 ns setup, +0.077 ns hold at sign-off on the routed layout | rebuild `release-1`, `tower_pair-signoff-07` |
 | partition outline | 312,000 um2 | 650 x 480 um, 312,000 um2 | same |
-| core clock, slow corner, top | 12.475 ns | setup -0.307 ns at sign-off on the routed layout (26 of 9,890 endpoints, crossbar selection), +0.915 ns after repair on the global route | `gila_tpg-signoff-06`, `gila_tpg-route-17` |
-| top routing | no overflow, no DRC | global route with no overflow; detailed routing not clean: 98,112 violations after iteration 0, 475 after iteration 14, in 2 h 8 min at 11 threads, at the exit channel's edges near the band and at bank 3's northeast corner | `gila_tpg-route-17` (192f624) |
-| top GDS and sign-off | SIGNOFF PASS | not signed off: on route-17's GDS setup -0.307 ns (26 endpoints) at ss, hold -0.074 ns (7) at ss, port skew 0.648 ns, clock-pin slew 263 ps at tt, 481 slew misses at ss, 497 antenna nets, 440 routing markers, 80 DRC markers, 57 LVS shorts (SIGNOFF FAIL, 23 checks pass, grid and IR among them) | `gila_tpg-signoff-06` (05bf676) |
+| core clock, slow corner, top | 12.475 ns | setup -0.161 ns at sign-off on the routed layout (9 of 9,890 endpoints, crossbar selection), +1.065 ns after repair on the global route | rebuild `release-1` (1cc1464) |
+| top routing | no overflow, no DRC | global route with no overflow; detailed routing not clean: 93,857 violations after iteration 0, 345 after iteration 14, in 1 h 57 min at 11 threads, most at bank 3's northeast corner, in the band's north junction and at the notch's corner | rebuild `release-1` (1cc1464) |
+| top GDS and sign-off | SIGNOFF PASS | not signed off: in the rebuild `release-1` five feed nets named like their buffers stopped six checks that read the netlist (SIGNOFF FAIL, 15 checks pass; fixed at f2950e3); with those nets renamed in a copy, 22 checks pass (port skew, hold, power, IR, gate-level simulation and equivalence among them) and routing (317 markers), antenna (487 nets), DRC (66 markers), LVS (51 shorts), setup (-0.161 ns at ss), clock-pin slew (261 ps, 40 pins at tt) and data-pin slew (631 pins at ss) fail | rebuild `release-1` (1cc1464), run record `release-1` |
 | top outline | 7,447,500 um2 | the L in its 3376 x 2206 um bounding box | floorplan |
-| bank access latency | 7 core cycles on every route | 7 on all 1,024 source-to-slot routes, RTL and gate-level on the final netlist of route-17 | `gila_tpg-signoff-06` (05bf676) |
+| bank access latency | 7 core cycles on every route | 7 on all 1,024 source-to-slot routes on RTL in the rebuild `release-1`; gate-level 7 on the final netlist of route-17, and on release-1's final netlist with the five feed nets renamed | `gila_tpg-signoff-06` (05bf676), run record `release-1` |
 | throughput | 2 core cycles per crossing | 2.0 | bench run `workload` (2a81f4e) |
 | partition size | near 14,000 cells | 13,056 synthesized | `tower_pair-signoff-07` |
 | top size | about 18,000 cells | 21,061 synthesized | synthesis of `gila_tpg-route-15` |
 | partition starting utilization | 52% | 52.5% synthesized, 57.4% with scan flops | `scripts/check_targets.tcl` on `gila_tpg-signoff-06` |
 | plain channels between partitions | at most 40 um | four channels, the widest 40.00 um | `scripts/check_targets.tcl` on `gila_tpg-signoff-06` |
 | static IR drop | 3% per rail over both levels | 0.054% (VDD: partition 0.008%, top 0.047%), 0.055% (VSS), with every top strap an ideal source | `scripts/check_targets.tcl` on `gila_tpg-signoff-06` |
-| DRC, LVS, antennas | clean | partition clean at sign-off; top not clean (80 DRC markers, 57 LVS shorts, 497 antenna nets) | `tower_pair-signoff-07`, `gila_tpg-signoff-06` |
+| DRC, LVS, antennas | clean | partition clean at sign-off; top not clean (66 DRC markers, 51 LVS shorts, 487 antenna nets) | rebuild `release-1` |
 
 Figures of the top rest on the banks' typical-only view and are estimates.
 Sign-off times the banks on the kit's typical view with a 10% derate. The
@@ -42,14 +42,13 @@ return (design review R22, commit b97c450), for the band's wiring.
 
 ## Status
 
-The partition `tower_pair` is signed off (run `tower_pair-signoff-07`). Its
+The partition `tower_pair` is signed off (run `tower_pair-signoff-07`, and
+again in the rebuild `release-1`, where its release bars pass too). Its
 timing views are written one corner a session with sign-off's extraction,
 the top's port slews and derated input checks, and its port budgets come
 from the routed top's arrivals (`runs/tower_pair/signoff-06.rst`). Both
 levels' GDS are written with the kit's LEF/DEF layer map, which draws every
-pin in metal as well as on its pin layer; with the platform's map the top's
-wires met the partition's drawn metal at 20 of 1,140 pin joins
-(`runs/tower_pair/signoff-07.rst`).
+pin in metal as well as on its pin layer (`runs/tower_pair/signoff-07.rst`).
 
 The top is not signed off, and its route is not clean. The crossbar stays
 compact beside the exit channel (run record `route-11`). The repair buffers
@@ -58,28 +57,33 @@ the global route has no overflow with the clock nets on the tree's
 non-default rules and the flow's own antenna repair after global routing.
 Soft blockages at 25% density keep the global placer out of the three
 junctions where the band's and the spine's buses turn into the exit
-channel, which held 1,013 of route-16's 1,489 detailed-routing violations:
-run `route-17` ended detailed routing at 475 violations after iteration 14
-in 2 h 8 min at 11 threads, against 1,489 in 3 h 36 min (run record
-`route-17`, with an independent review). Each bank clock pin has its own
-driver and delay chain from the read clock gate of its port's latest read
-register (design review R26). Setup, slew and hold are repaired on the
-global route, one corner and mode a session.
+channel (run record `route-17`). Each bank clock pin has its own driver and
+delay chain from the read clock gate of its port's latest read register
+(design review R26). The clock tree's repair fixes setup only, the port
+registers are delayed to the core's mean arrival, and read clock feeds that
+cross a bank are buffered round it (run record `skew-01`). Setup, slew and
+hold are repaired on the global route, one corner and mode a session.
 
-Three flow changes landed after route-17's clock tree and have been run
-only through the repaired global route: the clock tree's repair fixes
-setup only (the two delay cells that it put on the reset into the
-partitions were sign-off's worst path on route-16), the port registers are
-delayed to the core's mean arrival and read clock feeds that cross a bank
-are buffered round it (run record `skew-01`: no port register over 500 ps
-on the global route of trial `next-01`, against 157 at sign-off on
-route-17). The repair on the routed database (`make gila_tpg-eco`) now runs
-at both corners, with each corner's extraction in a session of its own,
-but its router leaves more violations than the route stage, so it stays
-outside the chain to the final stage (run record `eco-03`). Wire values
-fitted to sign-off's extraction, which would let the repair see the slew
-misses that sign-off finds, stopped the global router on an unbuffering
-move and are not in the flow (run record `rc-01`).
+`make signoff` ran once end to end from an empty build folder, at commit
+1cc1464 (run record `release-1`): 3 h 17 min to the end of the pin-metal
+check at 11 threads, 1 h 57 min of it in the top's detailed routing, which
+ended at 345 violations. The port skew is met there. The run found that the
+buffers feeding the read clock gates round the banks had output nets of
+their own names, which stopped every netlist reader of sign-off and of the
+scan shift simulation; the fault is fixed at f2950e3, and the clock-tree and
+final stages now stop on such names. With those five nets renamed in a copy
+of the final database, hold, port skew, power, IR and the gate-level
+simulation pass, and routing, antennas, DRC, LVS shorts, setup at ss
+(-0.161 ns, crossbar selection), clock-pin slew and data-pin slew fail. No
+release has been made: the release run of `make signoff` at a commit with
+the fix is the next step.
+
+The repair on the routed database (`make gila_tpg-eco`) now lays only the
+nets it changed, and every other net keeps the route stage's guides, but its
+router still ends above the route stage's count, so it stays outside the
+chain to the final stage (run record `eco-05`). Wire values fitted to
+sign-off's extraction stopped the global router on an unbuffering move and
+are not in the flow (run record `rc-01`).
 
 The project's own checks are written and were each seen to fail on a bad
 input: the scan shift simulation (`scripts/scan_shift.sh`), the four-state
@@ -87,13 +91,13 @@ simulation (`scripts/four_state.sh`), flat timing across the hierarchy
 (`scripts/flat_timing.sh`), the targets that sign-off does not measure
 (`scripts/check_targets.tcl`), the SRAM read window
 (`scripts/sram_read_window.sh`) and the drawn metal under every signal pin
-(`scripts/pin_metal.py`). On the routed top of run `route-17`, scan shift,
-the banks' clock order, the targets, the floorplan check and the pin metal
-pass; the read path on the estimated slow view fails on 15 of 16 bank
-ports, and flat timing with sign-off's parasitics fails with the top (run
-record `signoff-06`). `make signoff` has not yet been run end to end from an
-empty build folder, and no release has been made. Every open item is
-listed in `signoff/pending`.
+(`scripts/pin_metal.py`). In the rebuild `release-1` the four-state
+simulation and the pin metal pass, and scan shift, flat timing and the
+targets fail on the netlist's clashing names. On route-17 scan shift, the
+banks' clock order, the targets, the floorplan check and the pin metal
+passed, and the read path on the estimated slow view failed on 15 of 16
+bank ports (run record `signoff-06`). Every open item is listed in
+`signoff/pending`.
 
 ## Tools
 
@@ -121,10 +125,12 @@ writes its views from the routed layout, one corner a session, and
 tree (`gila_tpg-hold`) and setup, slew and hold repaired on the global route
 (`gila_tpg-grt`), one corner and mode a session. The repair on the routed
 database (`make gila_tpg-eco`) is outside that chain while its router
-leaves more violations than the route stage's (run record `eco-03`). Each
-stage runs again only when the content of its inputs changes. `make signoff` rebuilds both levels from an
-empty build folder, runs `signoff` at both levels with `--record` and the
-project's checks, and prints each step's time, and
+leaves more violations than the route stage's (run record `eco-05`). Each
+stage runs again only when the content of its inputs changes.
+`make signoff` rebuilds both levels from an empty build folder, runs
+`signoff` at both levels with `--record` and the project's checks, and
+prints each step's time; `scripts/stage_times.py build LOG` turns the
+flow's logs and that output into a table of minutes by stage.
 `make handoff` writes the hand-off views (GDS, LEF, Liberty at three
 corners, netlists, SPEF, SDC and the pin order) into `build/handoff`.
 
