@@ -531,7 +531,9 @@ item below stands in ``signoff/pending`` with its figure.
        ``gila_tpg-signoff-06`` and from ``tower_pair-signoff-07``; the
        top's views are not signed off and do not come from a release run
    * - make-signoff
-     - not run end to end from an empty build folder
+     - run end to end once at 1cc1464 (run record ``release-1``), whose
+       top netlist held five feed nets named like their buffers (fixed at
+       f2950e3); the release run at a commit with the fix has not been made
    * - top-congestion, top-crossings, top-spef-names, top-record,
        top-pin-metal
      - fixed or recorded, and kept until the top is signed off; the global

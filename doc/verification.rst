@@ -206,11 +206,13 @@ Project checks
 
 The checks below cover what sign-off does not. ``make signoff``
 (``scripts/signoff.sh``) rebuilds both levels from an empty build folder and
-runs sign-off and every one of them, and it has not been run end to end.
-Each check was seen to fail on the input given in the table. Every check
-in the table was run on the build of ``gila_tpg-route-17``, except the
-four-state simulation, which runs on the RTL and was last run on the build
-of ``gila_tpg-route-16``.
+runs sign-off and every one of them. It ran end to end once, at commit
+1cc1464 (run record ``release-1``), where the top's netlist held five nets
+named like cells: scan shift, flat timing and the targets failed on them
+there, the four-state simulation and the pin metal passed. Each check was
+seen to fail on the input given in the table. The results in the table are
+those of the build of ``gila_tpg-route-17``, except the four-state
+simulation, which runs on the RTL.
 
 .. list-table::
    :header-rows: 1
