@@ -3,7 +3,8 @@ Rebuild from an empty build folder (release-1)
 
 ``make signoff`` (``scripts/signoff.sh``) ran once from a clean clone of
 commit ``1cc1464``, with ``NUM_CORES=11``, an empty ``HOME`` and an empty
-build folder, from 03:38 UTC. It rebuilt the partition and the top to GDS,
+build folder, from 03:36 to 07:52 UTC (4 h 16 min, 58 minutes of it in the
+read-window check). It rebuilt the partition and the top to GDS,
 ran ``signoff`` at both levels with ``--record`` and then the project's
 checks. The partition signs off again and passes its release bars. The top
 does not sign off, and the run found a fault in the top's clock-tree stage
@@ -72,6 +73,9 @@ this table is; stages marked "from log times" run through the flow's
    * - ``make signoff``
      - scan shift, four-state, flat timing, targets, pin metal
      - 0.3, 0.1, 5.7, 0.1, 2.0
+   * - ``make signoff``
+     - read path, bank clock order, hand-off
+     - 58.3, 0.6, 0.2
 
 Partition
 ---------
@@ -235,8 +239,19 @@ Project checks
        cell count is 82,362
    * - ``scripts/pin_metal.py``
      - PASS: 285 of 285 partition pins and 455 of 455 top pins fully drawn
-   * - ``scripts/sram_read_window.sh`` and ``make handoff``
-     - still running when this record was written
+   * - ``scripts/sram_read_window.sh read``
+     - FAIL: the estimated slow view (28 minutes to characterize) misses
+       15 of the 16 bank ports, worst -3.314 ns on bank 2 port 1 (route-17:
+       -3.162 ns); the timer's warnings on the clashing names fail it too
+   * - ``scripts/sram_read_window.sh clock``
+     - FAIL on the timer's 1,001 warnings about the clashing names; the
+       order itself holds, every bank clock pin after its port's latest
+       read register (by 0.265 to 0.459 ns at slow, 0.086 to 0.163 ns at
+       fast)
+   * - ``make handoff``
+     - wrote every view, from a working tree that ``--record`` had changed
+       (``runs/signoff.csv``); the top's views carry the faulty names and
+       are not handed off
 
 What is open
 ------------

@@ -34,8 +34,8 @@ form the primitives. The partition is signed off; the top is not.
 Figures of the top rest on the banks' typical-only view and are estimates.
 Sign-off times the banks on the kit's typical view with a 10% derate. The
 project's slow view, characterized from the macro's netlist, misses the
-read path on 15 of the 16 bank ports, worst by 3.162 ns on bank 2 port 1,
-on the routed layout of run `gila_tpg-route-17` with the flow's SPEF
+read path on 15 of the 16 bank ports, worst by 3.314 ns on bank 2 port 1,
+on the routed layout of the rebuild `release-1` with the flow's SPEF
 (pending row `sram-read-window`).
 The RTL changed after its freeze at commit `2a81f4e` only in the table read
 return (design review R22, commit b97c450), for the band's wiring.
@@ -65,9 +65,9 @@ cross a bank are buffered round it (run record `skew-01`). Setup, slew and
 hold are repaired on the global route, one corner and mode a session.
 
 `make signoff` ran once end to end from an empty build folder, at commit
-1cc1464 (run record `release-1`): 3 h 17 min to the end of the pin-metal
-check at 11 threads, 1 h 57 min of it in the top's detailed routing, which
-ended at 345 violations. The port skew is met there. The run found that the
+1cc1464 (run record `release-1`): 4 h 16 min at 11 threads, 1 h 57 min of
+it in the top's detailed routing, which ended at 345 violations, and 58
+minutes in the read-window check. The port skew is met there. The run found that the
 buffers feeding the read clock gates round the banks had output nets of
 their own names, which stopped every netlist reader of sign-off and of the
 scan shift simulation; the fault is fixed at f2950e3, and the clock-tree and
