@@ -41,8 +41,19 @@ extract() {
         run && [ -s "$work/5_eco_${corner}_$when.spef" ]
 }
 
-for corner in slow fast; do
-    if ! extract "$input" $corner before; then
+# ECO_PARASITICS: sign-off's parasitics of the input layout, which the slow
+# session reads in place of its own extraction; the fast session reads the
+# slow session's layout, which they no longer match
+# ECO_CORNERS: the sessions to run (trials)
+for corner in ${ECO_CORNERS:-slow fast}; do
+    if [ -n "${ECO_PARASITICS:-}" ] && [ "$input" = "$work/5_3_fillcell.odb" ]; then
+        spef=$ECO_PARASITICS/$([ $corner = slow ] && echo ss_100C_1v60 || echo ff_n40C_1v95).spef
+        if [ ! -s "$spef" ]; then
+            echo "eco: no sign-off parasitics $spef" >&2
+            exit 1
+        fi
+        cp "$spef" "$work/5_eco_${corner}_before.spef"
+    elif ! extract "$input" $corner before; then
         echo "eco: the $corner extraction failed (see $logs/5_eco_${corner}_before.log)" >&2
         exit 1
     fi
@@ -69,7 +80,7 @@ for corner in slow fast; do
     fi
     input=$output
 done
-for corner in slow fast; do
+for corner in ${ECO_CORNERS:-slow fast}; do
     if ! extract "$input" $corner after; then
         echo "eco: the $corner extraction after the repair failed" >&2
         exit 1

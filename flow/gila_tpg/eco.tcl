@@ -28,6 +28,9 @@ set block [ord::get_db_block]
 remove_fillers
 estimate_parasitics -placement
 read_spef $::env(ECO_SPEF)
+puts "eco $corner before the repair:"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 
 # masters of every instance, and the pins of every signal net, before the
 # repair
@@ -59,6 +62,9 @@ if {$corner eq "slow"} {
   repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer"
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+puts "eco $corner after the repair:"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 
 # new and resized cells move, the rest stay
 set locked {}
