@@ -1,10 +1,10 @@
-Repair and antenna diodes on the routed top with the route's guides kept (gila_tpg-eco-05, trial)
-=================================================================================================
+Repair and antenna diodes on the routed top with the route's guides kept (gila_tpg-eco-05 and eco-07, trials)
+=============================================================================================================
 
 Three trials on the routed database of run ``gila_tpg-route-17`` (475
 detailed-routing violations), each in a scratch folder at 4 threads, while
-the release run used the other cores. None ran to its end; each was stopped
-once its trend was plain.
+the rebuild ``release-1`` used the other cores, and one on that rebuild's
+layout. The first three were stopped once their trend was plain.
 
 Detailed routing again on the routed database
 ---------------------------------------------
@@ -83,11 +83,74 @@ after detailed routing are over 1.6 times their limit, and a quarter over
 2.7 times, so a ratio margin of 30% would cover about 290 of the 640
 violating pins.
 
+Repair with sign-off's parasitics (trial eco-07)
+-----------------------------------------------
+
+The slow session alone, on the final database of the rebuild
+``release-1`` with its five feed nets renamed (``gila_tpg-preview-01``),
+read sign-off's parasitics of that layout (``ECO_PARASITICS``) in place of
+its own extraction, at 11 threads. It read setup -0.161 ns, as sign-off
+did, and hold +0.070 ns; ``repair_design`` resized 101 cells and added 52
+buffers, the setup repair mended all 9 endpoints (+0.090 ns), and one hold
+buffer went in. 156 cells changed and 398 nets were laid again:
+
+.. code-block:: text
+
+   iteration   0     2     4     6     8    10   11   12   13   14
+   violations  9829  2913  1396  1086  880  853  659  322  285  168
+
+The router took 58 minutes, and the session ended below the route stage's
+345. The final stage and sign-off at 11 threads then read:
+
+.. code-block:: text
+
+   SIGNOFF FAIL gila_tpg (not signed off): 21 passed; failed: routing, antenna, drc, lvs, parasitics, slack, clocks, electrical, record; not applicable: lock, frozen, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``gila_tpg-preview-01``
+     - after the repair
+   * - setup at ss, ``func``
+     - -0.161 ns (9 endpoints)
+     - -0.057 ns (3 endpoints, the same path)
+   * - hold, every corner and mode
+     - met (+0.016 ns)
+     - met
+   * - routing markers
+     - 317
+     - 141, and 2 open nets
+   * - DRC markers
+     - 66
+     - 18 (m1.2 10, m2.2 8)
+   * - LVS shorts
+     - 51
+     - 26, and the 2 opens
+   * - antenna nets
+     - 487
+     - 499
+   * - data pins over 1 ns of slew at ss
+     - 631
+     - 478
+   * - clock-pin slew at tt
+     - 261 ps, 40 pins
+     - 259 ps, 39 pins
+
+The two open nets (``u_crossbar/g_bit[2].u_slice/net7704`` and
+``u_crossbar/g_bit[10].u_slice/net7719``) are nets of new repair buffers
+that the router did not finish, so their parasitics are partial too. The
+lock and record items are those of the scratch folder (no locked limits
+beside it, and its run table holds route-17's power). The fast session was
+not run.
+
 Result
 ------
 
 ``flow/gila_tpg/eco.tcl`` now gives guides to the repaired nets only and
-counts moved cells as changed; the antenna repair stays out of it. The
-stage stays outside the chain to the final stage until a trial ends at or
-below the route stage's count, and its repair needs sign-off's parasitics
-of the same layout, which it does not read yet.
+counts moved cells as changed, and ``flow/gila_tpg/eco.sh`` takes sign-off's
+parasitics of its input layout for the slow session (``ECO_PARASITICS``)
+and the sessions to run (``ECO_CORNERS``); the antenna repair stays out of
+it. The stage stays outside the chain to the final stage: its router left
+two nets open, and sign-off's parasitics of the routed layout come from a
+sign-off run that the chain does not make yet.
