@@ -213,6 +213,15 @@ junction boxes: 65 in the band's north box, about 86 in and west of the
 spine's box at bank 3's northeast corner, and 33 at the notch's corner.
 487 nets break the antenna rule.
 
+The 33 at the notch's corner stand where route-17 had them too: metal and
+contact spacing to the notch's obstruction at x = 2,035.8 um, from cells
+whose rows end at the notch's west edge (output buffers and output
+registers of ``tp_data``). Rows ending two sites short of that edge kept
+every cell 0.96 um from it in a trial from the floorplan, but its global
+route then ended with 75 overflowed gcell edges in a channel between banks
+far from the notch (x 718 um, y 511 um) and the flow stopped (GRT-0116), so
+the change was not kept.
+
 .. image:: release-1.png
 
 The picture (``flow/common/picture.sh gila_tpg 5_2_route`` with the groups

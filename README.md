@@ -79,9 +79,12 @@ release has been made: the release run of `make signoff` at a commit with
 the fix is the next step.
 
 The repair on the routed database (`make gila_tpg-eco`) now lays only the
-nets it changed, and every other net keeps the route stage's guides, but its
-router still ends above the route stage's count, so it stays outside the
-chain to the final stage (run record `eco-05`). Wire values fitted to
+nets it changed, and every other net keeps the route stage's guides. With
+sign-off's parasitics of release-1's layout its slow session took setup
+from -0.161 to -0.057 ns at sign-off and its router ended at 168
+violations against the route stage's 345, but it left two nets of new
+buffers open, so it stays outside the chain to the final stage (run record
+`eco-05`). Wire values fitted to
 sign-off's extraction stopped the global router on an unbuffering move and
 are not in the flow (run record `rc-01`).
 
