@@ -71,3 +71,4 @@ gila_tpg-route-18,gila_tpg,detailed routing in the rebuild release-1 from an emp
 gila_tpg-signoff-07,gila_tpg,sign-off of route-18 in the rebuild release-1 (SIGNOFF FAIL; 15 passed; six checks stopped on the netlist's clashing names),-0.161,0.623,-0.344,0,345,417728,1cc1464
 gila_tpg-preview-01,gila_tpg,trial: sign-off of route-18's final database with the five feed nets renamed in a copy (SIGNOFF FAIL; 22 passed; failed routing antenna drc lvs slack clocks electrical and levels record of the copy),-0.161,0.623,0.016,0,345,417728,1cc1464
 gila_tpg-eco-07,gila_tpg,trial: routed-database repair of route-18's renamed copy with sign-off's parasitics (slow session; 168 violations after iteration 14; sign-off SIGNOFF FAIL 21 passed; 2 open nets),-0.057,0.129,,0,168,,9048dc5
+gila_tpg-notch-01,gila_tpg,trial: rows above the notch floor ended two sites short of its west edge; placement legal and the floorplan check passes but the global route ended with 75 overflowed gcell edges between banks (GRT-0116); not kept,,,,75,,,720d93a
