@@ -105,8 +105,8 @@ Top
 
    SIGNOFF FAIL gila_tpg (not signed off): 15 passed; failed: gatesim, equiv, rtl, structure, crossings, routing, antenna, power, ir, drc, lvs, parasitics, slack, clocks, electrical; not applicable: frozen, rebuilt, faults, record
 
-The gate-level simulation, equivalence, structure, crossings, power and
-IR checks stopped where Yosys reads the final netlist:
+The gate-level simulation, equivalence, RTL comparison, structure,
+crossings, power and IR checks stopped where Yosys reads the final netlist:
 
 .. code-block:: text
 

@@ -68,7 +68,7 @@ gila_tpg-eco-05,gila_tpg,trial: detailed routing again on route-17 (475 to 424 a
 tower_pair-signoff-08,tower_pair,sign-off in the rebuild release-1 from an empty build folder (SIGNOFF PASS; 27 passed; lock not applicable in the clone),0.072,0.000,0.077,0,0,189297,1cc1464
 tower_pair-release-04,tower_pair,release bars on the rebuild release-1 (SIGNOFF PASS; 29 passed),0.072,0.000,0.077,0,0,189297,1cc1464
 gila_tpg-route-18,gila_tpg,detailed routing in the rebuild release-1 from an empty build folder (345 violations after iteration 14 in 1 h 57 min; 487 antenna nets; five feed nets named like their buffers),1.065,0.000,0.050,0,345,,1cc1464
-gila_tpg-signoff-07,gila_tpg,sign-off of route-18 in the rebuild release-1 (SIGNOFF FAIL; 15 passed; six checks stopped on the netlist's clashing names),-0.161,0.623,-0.344,0,345,417728,1cc1464
+gila_tpg-signoff-07,gila_tpg,sign-off of route-18 in the rebuild release-1 (SIGNOFF FAIL; 15 passed; seven checks stopped on the netlist's clashing names),-0.161,0.623,-0.344,0,345,417728,1cc1464
 gila_tpg-preview-01,gila_tpg,trial: sign-off of route-18's final database with the five feed nets renamed in a copy (SIGNOFF FAIL; 22 passed; failed routing antenna drc lvs slack clocks electrical and levels record of the copy),-0.161,0.623,0.016,0,345,417728,1cc1464
 gila_tpg-eco-07,gila_tpg,trial: routed-database repair of route-18's renamed copy with sign-off's parasitics (slow session; 168 violations after iteration 14; sign-off SIGNOFF FAIL 21 passed; 2 open nets),-0.057,0.129,,0,168,,9048dc5
 gila_tpg-notch-01,gila_tpg,trial: rows above the notch floor ended two sites short of its west edge; placement legal and the floorplan check passes but the global route ended with 75 overflowed gcell edges between banks (GRT-0116); not kept,,,,75,,,720d93a

@@ -20,7 +20,7 @@ form the primitives. The partition is signed off; the top is not.
 | partition outline | 312,000 um2 | 650 x 480 um, 312,000 um2 | same |
 | core clock, slow corner, top | 12.475 ns | setup -0.161 ns at sign-off on the routed layout (9 of 9,890 endpoints, crossbar selection), +1.065 ns after repair on the global route | rebuild `release-1` (1cc1464) |
 | top routing | no overflow, no DRC | global route with no overflow; detailed routing not clean: 93,857 violations after iteration 0, 345 after iteration 14, in 1 h 57 min at 11 threads, most at bank 3's northeast corner, in the band's north junction and at the notch's corner | rebuild `release-1` (1cc1464) |
-| top GDS and sign-off | SIGNOFF PASS | not signed off: in the rebuild `release-1` five feed nets named like their buffers stopped six checks that read the netlist (SIGNOFF FAIL, 15 checks pass; fixed at f2950e3); with those nets renamed in a copy, 22 checks pass (port skew, hold, power, IR, gate-level simulation and equivalence among them) and routing (317 markers), antenna (487 nets), DRC (66 markers), LVS (51 shorts), setup (-0.161 ns at ss), clock-pin slew (261 ps, 40 pins at tt) and data-pin slew (631 pins at ss) fail | rebuild `release-1` (1cc1464), run record `release-1` |
+| top GDS and sign-off | SIGNOFF PASS | not signed off: in the rebuild `release-1` five feed nets named like their buffers stopped seven checks that read the netlist (SIGNOFF FAIL, 15 checks pass; fixed at f2950e3); with those nets renamed in a copy, 22 checks pass (port skew, hold, power, IR, gate-level simulation and equivalence among them) and routing (317 markers), antenna (487 nets), DRC (66 markers), LVS (51 shorts), setup (-0.161 ns at ss), clock-pin slew (261 ps, 40 pins at tt) and data-pin slew (631 pins at ss) fail | rebuild `release-1` (1cc1464), run record `release-1` |
 | top outline | 7,447,500 um2 | the L in its 3376 x 2206 um bounding box | floorplan |
 | bank access latency | 7 core cycles on every route | 7 on all 1,024 source-to-slot routes on RTL in the rebuild `release-1`; gate-level 7 on the final netlist of route-17, and on release-1's final netlist with the five feed nets renamed | `gila_tpg-signoff-06` (05bf676), run record `release-1` |
 | throughput | 2 core cycles per crossing | 2.0 | bench run `workload` (2a81f4e) |
