@@ -7,6 +7,7 @@
 # whose pins changed are routed again.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] eco_checks.tcl]
 read_db $::env(ECO_INPUT)
 set ::clock_tree_built 1
 source $::env(ECO_SDC)
@@ -135,12 +136,22 @@ puts "eco $corner: [dict size $touched] nets to route again"
 source $::env(FASTROUTE_TCL)
 set_global_routing_layer_adjustment met1-met4 0.1
 set_global_routing_layer_adjustment met5 0.0
-set_nets_to_route [dict keys $touched]
+# The nets go to the global router as database objects. set_nets_to_route
+# looks a list of names up in the timer, which found none of the 222 names
+# with escaped brackets among the 398 (run record eco-05, trial eco-07): those
+# nets kept their old guides, and two new nets of repair buffers got none and
+# were left open.
+dict for {name net} $touched {
+  grt::add_net_to_route $net
+}
 global_route -allow_congestion -congestion_iterations 10 \
   -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion_$corner.rpt
 
+check_nets [dict values $touched] guides has_guides
+
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc_$corner.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+check_nets [$block getNets] wires has_wire
 
 # Antennas are counted, not repaired. On run route-10 repair_antennas placed
 # 8,449 diodes, moved 35,254 cells, and the router then refused the guides
