@@ -13,20 +13,13 @@ source $::env(MODE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # parasitics of the corner
-# The routed view is extracted with the kit's rules for its corner (max RC
-# at slow, min RC at fast), as sign-off and flat timing read the layout,
-# rather than from the flow's single nominal 6_final.spef.
+# The routed view is read with the kit's extraction for its corner, as
+# sign-off and flat timing read the layout, rather than with the flow's
+# single nominal 6_final.spef.
 if {$::env(ABSTRACT_SOURCE) eq "6_final"} {
-    set rules [dict get {slow max fast min typical nom} $corner]
-    foreach {cut ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
-        [[ord::get_db_tech] findLayer $cut] setResistance $ohms
-    }
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file \
-        $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+    source [file join [file dirname [info script]] extract.tcl]
     set spef $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_$corner.spef
-    write_spef $spef
-    read_spef $spef
+    extract_corner $corner $spef
     file delete $spef
 } else {
     estimate_parasitics -placement

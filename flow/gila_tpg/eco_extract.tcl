@@ -9,10 +9,11 @@ set ::clock_tree_built 1
 source $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
-# the timer sees the extraction only once it is read back
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(ECO_SPEF)
-read_spef $::env(ECO_SPEF)
+# The kit's extraction of the corner, as sign-off's, so that the repair
+# starts from sign-off's slack. The flow's nominal rules read -0.313 ns on
+# route-16 (run record eco-04).
+source [file join [file dirname [info script]] .. common extract.tcl]
+extract_corner $::env(ECO_CORNER) $::env(ECO_SPEF)
 
 puts "eco $::env(ECO_CORNER) $::env(ECO_WHEN):"
 report_worst_slack -max -digits 3

@@ -52,7 +52,7 @@ gila_tpg-grt: gila_tpg-hold
 .PHONY: gila_tpg-eco
 gila_tpg-eco: export DETAILED_ROUTE_END_ITERATION := 14
 gila_tpg-eco: gila_tpg-route
-	$(STAGE) gila_tpg eco route flow/gila_tpg/eco.sh flow/gila_tpg/eco.tcl flow/gila_tpg/eco_extract.tcl constraints/gila_tpg/func.sdc constraints/gila_tpg/clocks.sdc constraints/gila_tpg/interface.sdc
+	$(STAGE) gila_tpg eco route flow/gila_tpg/eco.sh flow/gila_tpg/eco.tcl flow/gila_tpg/eco_checks.tcl flow/gila_tpg/eco_extract.tcl flow/common/extract.tcl constraints/gila_tpg/func.sdc constraints/gila_tpg/clocks.sdc constraints/gila_tpg/interface.sdc
 gila_tpg_abstract_stage := final
 gila_tpg_abstract_source := 6_final
 
