@@ -28,7 +28,7 @@ gila_tpg_global_place_inputs := \
   flow/common/scan.tcl \
   flow/common/checks.tcl
 gila_tpg_place_inputs := flow/common/padding.tcl
-gila_tpg_cts_inputs := flow/common/padding.tcl flow/common/checks.tcl flow/gila_tpg/regions.tcl flow/gila_tpg/pre_cts.tcl flow/gila_tpg/post_cts.tcl flow/gila_tpg/bank_clock.tcl
+gila_tpg_cts_inputs := flow/common/padding.tcl flow/common/checks.tcl flow/gila_tpg/regions.tcl flow/gila_tpg/pre_cts.tcl flow/gila_tpg/post_cts.tcl flow/gila_tpg/split_clock_nets.tcl flow/gila_tpg/bank_clock.tcl
 gila_tpg_route_after := grt
 gila_tpg_route_inputs := flow/gila_tpg/route.mk
 gila_tpg_final_inputs := flow/common/stream.mk flow/gila_tpg/final_report.tcl flow/common/checks.tcl
