@@ -73,3 +73,4 @@ gila_tpg-preview-01,gila_tpg,trial: sign-off of route-18's final database with t
 gila_tpg-eco-07,gila_tpg,trial: routed-database repair of route-18's renamed copy with sign-off's parasitics (slow session; 168 violations after iteration 14; sign-off SIGNOFF FAIL 21 passed; 2 open nets),-0.057,0.129,,0,168,,9048dc5
 gila_tpg-notch-01,gila_tpg,trial: rows above the notch floor ended two sites short of its west edge; placement legal and the floorplan check passes but the global route ended with 75 overflowed gcell edges between banks (GRT-0116); not kept,,,,75,,,720d93a
 gila_tpg-cts-02,gila_tpg,trial: heavy clock nets of the register tree split after the tree on the release run's placement through the repaired global route (register clock pins over 150 ps at tt on the global route 29 to 0; worst 228.8 to 131.2 ps; not routed),0.213,0.000,0.050,0,,,f63da25
+gila_tpg-eco-08,gila_tpg,trial: routed-database repair of route-18's renamed copy with every repaired net handed to the global router (no open net; 227 violations after iteration 14; sign-off SIGNOFF FAIL 21 passed with hold -0.038 ns at tt),-0.111,0.363,-0.038,0,227,,dc31715
