@@ -490,16 +490,8 @@ for {set pass 0} {$pass < 8} {incr pass} {
     set stage_count [expr {[dict exists $stages $name] ? [dict get $stages $name] + 1 : 1}]
     dict set stages $name $stage_count
     set master [expr {$short > 0.4 ? $delay_master : $port_fast_master}]
-    set stage [odb::dbInst_create $block $master ${name}_delay$stage_count]
-    set stage_net [odb::dbNet_create $block ${name}_stage$stage_count]
-    $stage_net setSigType CLOCK
-    $stage setLocation {*}[[$head getInst] getLocation]
-    $stage setPlacementStatus PLACED
-    set source [$head getNet]
-    $head disconnect
-    $head connect $stage_net
-    [$stage findITerm A] connect $source
-    [$stage findITerm X] connect $stage_net
+    stage_ahead $head $master ${name}_delay$stage_count ${name}_stage$stage_count \
+      [[$head getInst] getLocation]
     incr added
   }
   if {$added == 0} {
@@ -591,16 +583,8 @@ foreach inst [$block getInsts] {
         break
       }
       incr stages
-      set stage [odb::dbInst_create $block $delay_master ${name}_delay$stages]
-      set stage_net [odb::dbNet_create $block ${name}_stage$stages]
-      $stage_net setSigType CLOCK
-      $stage setLocation {*}$location
-      $stage setPlacementStatus PLACED
-      [$driver findITerm A] disconnect
-      [$driver findITerm A] connect $stage_net
-      [$stage findITerm A] connect $leaf
-      [$stage findITerm X] connect $stage_net
-      set leaf $stage_net
+      set leaf [stage_ahead [$driver findITerm A] $delay_master ${name}_delay$stages \
+        ${name}_stage$stages $location]
     }
     puts [format "bank %d port %d: from %s, %d delay cells, clock pin %.3f ns behind the read registers" \
       $bank $port [$gate getName] $stages $behind]

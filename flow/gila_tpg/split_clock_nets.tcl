@@ -177,10 +177,26 @@ proc flop_mean_arrival {} {
   return [expr {$sum / $count}]
 }
 
+# a delay cell ahead of an input pin, at the given place; returns its
+# output net
+proc stage_ahead { head master name net_name location } {
+  set block [ord::get_db_block]
+  set stage [odb::dbInst_create $block $master $name]
+  set stage_net [odb::dbNet_create $block $net_name]
+  $stage_net setSigType CLOCK
+  $stage setLocation {*}$location
+  $stage setPlacementStatus PLACED
+  set source [$head getNet]
+  $head disconnect
+  $head connect $stage_net
+  [$stage findITerm A] connect $source
+  [$stage findITerm X] connect $stage_net
+  return $stage_net
+}
+
 # delay cells ahead of a buffer's input until the flops' mean arrival is
 # back within 0.03 ns of target
 proc restore_latency { root target } {
-  set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
   set head [$root findITerm A]
   set added 0
@@ -192,16 +208,7 @@ proc restore_latency { root target } {
     }
     incr added
     set name "[$root getName]_balance$added"
-    set stage [odb::dbInst_create $block $master $name]
-    set stage_net [odb::dbNet_create $block ${name}_clk]
-    $stage_net setSigType CLOCK
-    $stage setLocation {*}[$root getLocation]
-    $stage setPlacementStatus PLACED
-    set source [$head getNet]
-    $head disconnect
-    $head connect $stage_net
-    [$stage findITerm A] connect $source
-    [$stage findITerm X] connect $stage_net
+    stage_ahead $head $master $name ${name}_clk [$root getLocation]
   }
   return $added
 }
