@@ -323,8 +323,8 @@ The top's loads at the pins are the outputs' loads in the SDC, rounded up.
      - 0.092
      - 0.100
 
-Built against these budgets, the partition signs off (run
-``tower_pair-signoff-06``: SIGNOFF PASS, 28 checks, setup +0.072 ns, hold
+Built against these budgets, the partition signs off in the release run
+(run ``tower_pair-signoff-09``: SIGNOFF PASS, setup +0.072 ns, hold
 +0.077 ns).
 
 Timing views
@@ -424,11 +424,11 @@ At ``u_pair0``'s ``slot_valid`` the fast hold slack is 0.006 ns on the view
 and 0.008 ns flat. The input checks come out up to 0.11 ns pessimistic where
 a pin's slew lies inside the range. The clock-to-output and input-to-output
 arcs of ``write_timing_model`` carry only the latest delay, which the top
-then uses for hold too, so output and through hold stay optimistic by up to
-0.25 ns and 0.97 ns at slow and 0.18 ns and 0.33 ns at fast (open item
-``partition-view-boundary``). Output setup reads pessimistic because the top
-times a view's output against the pin's whole load, where flat timing sees
-the wire's resistance shield part of it. The read select's arcs are not
+then uses for hold too, so on that layout output and through hold read
+optimistic by up to 0.25 ns and 0.97 ns at slow and 0.18 ns and 0.33 ns at
+fast (open item ``partition-view-boundary``). Output setup reads pessimistic
+because the top times a view's output against the pin's whole load, where
+flat timing sees the wire's resistance shield part of it. The read select's arcs are not
 unate, so through setup also reads pessimistic.
 
 Shift mode

@@ -347,8 +347,9 @@ specification now carries and the test or run that covers it.
        (Top-level floorplan, section Clock tree).
      - trial ``trim-01`` (clock check passes with both parasitic estimates,
        estimated-view read misses from 13 to 11 on that database) and
-       ``scripts/sram_read_window.sh clock`` on the routed layout, not yet
-       run on a route with the trim
+       ``scripts/sram_read_window.sh clock`` on the routed layout of run
+       ``gila_tpg-route-19`` (every bank after its port's latest read
+       register at both corners)
    * - R26
      - One clock driver at the read clock gate drove both clock pins of a
        bank, which stand at opposite corners of the macro. The net was
@@ -397,6 +398,7 @@ specification now carries and the test or run that covers it.
        stage has less margin on route-17 (+0.12 ns with the flow's SPEF
        against +0.43 ns), partly through a launch register that took the
        other copy of its read clock gate.
-     - run ``gila_tpg-route-17`` and sign-off run ``gila_tpg-signoff-06``
-       (setup -0.307 ns on the crossbar selection stage, 440 routing
-       markers)
+     - run ``gila_tpg-route-17``, and the release run's route
+       ``gila_tpg-route-19`` (345 violations after iteration 14, 82 of them
+       in the boxes) with its sign-off run ``gila_tpg-signoff-08`` (setup
+       -0.161 ns on the crossbar selection stage, 317 routing markers)

@@ -188,9 +188,8 @@ because ``set_global_routing_region_adjustment`` gives the router
 capacities above the layers' own (run records ``route-11`` and
 ``route-12``).
 
-The latest global route of the top overflows by 220 gcell edges after 30
-rip-up iterations, 172 of them on ``met3`` and most in the exit channel
-east of the band, with 5.62 m of wire (run ``gila_tpg-route-12b``).
+The global route of the release run has no overflow after 47 of its 50
+rip-up iterations, with 5.47 m of wire (run ``gila_tpg-route-19``).
 
 Crossbar region
 ~~~~~~~~~~~~~~~
@@ -312,12 +311,15 @@ legalizer's check refused the boxes as ``create_blockage -max_density``
 makes them (``DPL-0004`` on the 465 tap cells inside), so they are made as
 soft database blockages with a density limit.
 
-In route-17 detailed routing ended at 475 violations after iteration 14 in
-2 h 8 min, against 1,489 in 3 h 36 min for route-16 (run record
-``route-17``). 127 of them lie in the boxes, all within about 30 um of the
-corners of banks 3 and 5 that the east and north boxes hold, where no cell
-stands. Some moved out of the boxes: 73 lie just east of the band's south
-box (x 1,150 to 1,210 um, y 955 to 1,010 um), where route-16 had none.
+With the boxes, detailed routing of route-17 ended at 475 violations after
+iteration 14, against 1,489 for route-16 (run record ``route-17``). In the
+release run it ends at 345 (run ``gila_tpg-route-19``). 82 of them lie in
+the boxes, most at bank 3's northeast corner and in the band's north box,
+and 33 at the notch's corner, where the output buffers and registers of
+``tp_data`` abut the notch's west edge. Rows ended two sites short of that
+edge kept every cell 0.96 um from it, but the global route then overflowed
+by 75 gcell edges in a channel between the banks far from the notch (trial
+``notch-01``), so the rows still end at the edge.
 
 Before global placement ``flow/gila_tpg/read_registers.tcl`` puts the read
 registers of each bank into the rows just outside its keep-out, each at the
@@ -377,9 +379,9 @@ in order:
   macro tree, and on run ``gila_tpg-route-16`` 391 of the 588 port
   registers were outside at ss. The window lies late because that run's
   link registers came about 0.3 ns earlier on the routed top than on the
-  placement's estimate. On the global route of trial ``next-01`` every port
-  register is within 0.47 ns at ss (run record ``skew-01``); no routed run
-  has the change yet.
+  placement's estimate (run record ``skew-01``). On the routed layout of the
+  release run every port register is within 0.448 ns of the mean at ss
+  (run ``gila_tpg-signoff-08``).
 - It gives each bank clock pin a ``clkbuf_16`` of its own, fed from the
   clock net of the read clock gate above the latest of the 64 read
   registers that its port's ``dout`` pins reach, through up to eight
@@ -411,8 +413,9 @@ in order:
   path, -0.782 ns at ss (run ``gila_tpg-signoff-05``). Repairing setup only,
   a trial on the placement of run ``gila_tpg-route-16`` left that path
   +2.106 ns of setup at slow and +1.486 ns of hold at fast on the repaired
-  global route, with 1,227 hold cells against 1,617. No routed run has this
-  change yet.
+  global route, with 1,227 hold cells against 1,617. In the release run the
+  worst setup path at ss is in the crossbar's selection stage (run
+  ``gila_tpg-signoff-08``).
 
 On the tree of run ``gila_tpg-route-12`` the read registers' mean clock
 arrivals lie from 0.10 ns before to 0.19 ns after the core's mean, and the
@@ -475,11 +478,8 @@ hold (run record ``cts-01``). Each step legalizes with the padding above.
      - 0.05
 
 The flow's own repair after global routing is skipped
-(``SKIP_INCREMENTAL_REPAIR`` = 1). On run ``gila_tpg-route-12`` the hold
-stage left +0.100 ns of hold at both corners and modes and +0.336 ns of
-setup, with placement parasitics (run record ``route-12``). The repair on
-the global route of run ``gila_tpg-route-12b``, made before every
-legalization was padded, gave:
+(``SKIP_INCREMENTAL_REPAIR`` = 1). In the release run (run
+``gila_tpg-route-19``) the repair on the global route gave:
 
 .. list-table::
    :header-rows: 1
@@ -488,19 +488,19 @@ legalization was padded, gave:
      - Before (ns)
      - After (ns)
    * - setup, slew and capacitance, slow, ``func``
-     - setup -0.716 (TNS -5.39), 936 slew and 139 capacitance misses
-     - setup +0.054, 29 slew misses, all but six on clock nets
+     - setup -0.774 (TNS -11.885), 422 slew and 148 capacitance misses
+     - setup +1.065, with 289 buffers added and 322 cells resized
    * - hold, slow, ``func``
-     - -1.166
-     - +0.054
+     - -0.430
+     - +0.063
    * - hold, slow, ``shift``
-     - +0.054
-     - +0.054
+     - -0.012
+     - +0.063
    * - hold, fast, ``func``
-     - -0.315
-     - -0.019 (one endpoint, ``RSZ-0064``)
+     - -0.079
+     - +0.050
    * - hold, fast, ``shift``
-     - -0.043
+     - -0.088
      - +0.050
 
 Global routing (``flow/gila_tpg/global_route.tcl``) runs 50 rip-up
@@ -527,22 +527,18 @@ the repair buffers after placement set at a slew margin of 20% in place of
 50% (5,534 against 8,852, most of them in the crossbar's region), the global
 route of the top has no overflow (trials ``slew-01`` and ``ndr-01``). The
 flow's antenna repair then runs after global routing, ahead of the timing
-repair, and took 1,405 violating nets to 15 with 2,065 diodes in 96 s on
-that route. ``GLOBAL_ROUTE_ARGS`` still allows the first global route to
-finish with overflow, so that a congested placement reaches detailed
-routing and shows where it fails.
+repair. In the release run it left 21 violating nets with 2,959 diodes and
+1,637 jumpers (run ``gila_tpg-route-19``). ``GLOBAL_ROUTE_ARGS`` still
+allows the first global route to finish with overflow, so that a congested
+placement reaches detailed routing and shows where it fails.
 
 Detailed routing ends after iteration 14 (``DETAILED_ROUTE_END_ITERATION``
 = 14 in ``flow/gila_tpg/route.mk``) and skips the antenna repair after it
 (``SKIP_ANTENNA_REPAIR_POST_DRT`` = 1), which would run the router again from
-its first iteration. 13 iterations of run ``gila_tpg-route-10`` took
-2 h 41 min and ended at 1,454 violations (run record ``route-10``). On the repaired global route of run ``gila_tpg-route-12b``
-the detailed router stood at 111,612 violations after iteration 0, 17,936
-after iteration 6 (63 minutes) and 5,976 after iteration 10, the last
-figure recorded. The router's report after iteration 5 put half of them in
-the exit channel east of the band and most of the rest in the strips and in
-the band beside the exit channel, ``met1`` and ``met2`` shorts and spacing
-among the cells (run record ``route-12``).
+its first iteration. In the release run (run ``gila_tpg-route-19``) the
+router stood at 93,857 violations after iteration 0, 8,955 after iteration
+6 and 345 after iteration 14, of which 228 are shorts, 103 metal spacing
+and 14 cut spacing, 198 on ``met1`` and 130 on ``met2``.
 
 Timing repair on the routed database (``make gila_tpg-eco``,
 ``flow/gila_tpg/eco.sh``) runs a session at the slow corner and one at the
@@ -559,9 +555,13 @@ inconsistent and the fast session stopped at its first repair
 took setup at slow from -0.313 to -0.081 ns and hold from -0.073 to
 +0.039 ns at slow and from -0.200 to +0.031 ns at fast, and left 2,783
 routing violations against the route's 1,489 (trial ``eco-04``, run record
-``eco-03``). The stage counts antennas without repairing them, and it stays
-outside the chain to the final stage until its detailed route ends no
-worse than the route stage's.
+``eco-03``). The stage counts antennas without repairing them. On a copy
+of the layout of run ``gila_tpg-route-18`` with sign-off's parasitics it
+ended at 168 violations against that route's 345, but left two nets of new
+repair buffers open (trial ``eco-07``, run record ``eco-05``). With every
+repaired net handed to the global router it left no open net, but ended at
+227 violations with a new hold miss of -0.038 ns at tt (trial ``eco-08``,
+run record ``eco-06``), so it stays outside the chain to the final stage.
 
 Pins
 ----
@@ -608,12 +608,12 @@ the notch's edges carry no supply pin. Over each bank and partition the
 grids join ``met5`` to the banks' ``vccd1`` and ``vssd1`` ring sides and to
 the partitions' ``met4`` supply straps.
 
-The static IR drop over both levels is 0.055% on ``VDD`` (partition 0.008%,
-top 0.047%) and 0.054% on ``VSS``, against 3% per rail (run
-``gila_tpg-signoff-03``, ``scripts/check_targets.tcl``). Sign-off takes
-every ``met5`` pin shape of the top as an ideal source along its whole
-length, so the figure leaves out the drop along a strap from the chip's
-ring.
+The static IR drop over both levels is 0.054% on ``VDD`` (partition 0.008%,
+top 0.047%) and 0.055% on ``VSS`` (partition 0.008%, top 0.046%), against 3%
+per rail (runs ``gila_tpg-signoff-08`` and ``tower_pair-signoff-09``,
+``scripts/check_targets.tcl``). Sign-off takes every ``met5`` pin shape of
+the top as an ideal source along its whole length, so the figure leaves out
+the drop along a strap from the chip's ring.
 
 Floorplan check
 ---------------
@@ -625,8 +625,9 @@ after global placement (``3_3_place_gp.odb``, where its chain is stitched)
 and on the top after detailed placement (``3_place.odb``), because global
 placement alone leaves cells overlapping keep-outs and channels until they
 are legalized. CI runs the partition's check on every landing. The top's
-check was last recorded as passing on the placed database of run
-``gila_tpg-place-02``, and no later result of it is recorded.
+check was last recorded as passing on the placement that run
+``gila_tpg-route-17`` was built from (run record ``signoff-06``), and
+``make signoff`` does not run it.
 
 .. list-table::
    :header-rows: 1

@@ -8,12 +8,13 @@ whose northeast notch belongs to the link team's serializer and PLL. Ports
 and registers are given in the Gila-TPG interface description, and the port
 budgets are derived in Timing constraints.
 
-The partition is signed off (run ``tower_pair-signoff-07``, SIGNOFF PASS),
-and the same layout passed the release bars in run
-``tower_pair-release-03``. The top is not signed off.
-Its views come from the route of run ``gila_tpg-route-17``, on which
-sign-off run ``gila_tpg-signoff-06`` gave SIGNOFF FAIL (section Open
-items).
+The block as delivered is that of the release run, a ``make signoff`` from
+an empty build folder at commit ``fbd34ba`` (run record ``release-1.0``).
+The partition is signed off there (run ``tower_pair-signoff-09``, SIGNOFF
+PASS) and passes the release bars (run ``tower_pair-release-05``). The top
+is not signed off. Sign-off run ``gila_tpg-signoff-08`` gave SIGNOFF FAIL on
+its layout ``gila_tpg-route-19``, and the top's release bars (run
+``gila_tpg-release-01``) fail with it (section Open items).
 
 Hand-off views
 --------------
@@ -23,11 +24,11 @@ each level, with ``manifest.txt`` naming the commit, whether the working
 tree differed from it, and for every file its source, its run and its
 checksum. The script stops with a message when any input is missing, when
 a view is older than its database, or when the sign-off run did not read
-the layout being handed off. The views listed below were written at
-commit ``0093215`` from a clean working tree. The manifest names sign-off
-run ``gila_tpg-signoff-06`` (SIGNOFF FAIL, commit ``05bf676``, no source
-changed since) for the top and ``tower_pair-signoff-07`` (SIGNOFF PASS,
-commit ``164c364``, no source changed since) for the partition.
+the layout being handed off. The views listed below are those of the
+release run's build at commit ``fbd34ba``. The manifest names a sign-off
+run by its row in ``runs/runs.csv``, which the release run's own commit did
+not hold yet, so ``make handoff`` was run again in the release run's clone
+once the run table held its rows (run record ``release-1.0``).
 
 .. list-table::
    :header-rows: 1
@@ -37,41 +38,41 @@ commit ``164c364``, no source changed since) for the partition.
      - Run
    * - ``gila_tpg.gds``
      - top layout with the banks and the partitions merged
-     - ``gila_tpg-route-17``
+     - ``gila_tpg-route-19``
    * - ``gila_tpg.lef``
      - abstract, with pins and supply straps, obstructed on ``nwell`` to
        ``met5`` over the L only
-     - ``gila_tpg-route-17``
+     - ``gila_tpg-route-19``
    * - ``gila_tpg_CORNER.lib``
      - timing view at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, one
        corner a session
-     - ``gila_tpg-route-17``
+     - ``gila_tpg-route-19``
    * - ``gila_tpg.v``
      - top netlist, partitions as instances
-     - ``gila_tpg-route-17``
+     - ``gila_tpg-route-19``
    * - ``gila_tpg_flat.v``
      - top netlist with the partition's module, so that every instance
        resolves to cells
-     - ``gila_tpg-route-17``
+     - ``gila_tpg-route-19``
    * - ``gila_tpg_CORNER.spef``
      - sign-off's extraction at each corner
-     - ``gila_tpg-signoff-06``
+     - ``gila_tpg-signoff-08``
    * - ``gila_tpg_MODE_CORNER.sdc``
      - constraints of ``func`` and ``shift`` as sign-off read them at each
        corner
-     - ``gila_tpg-signoff-06``
+     - ``gila_tpg-signoff-08``
    * - ``gila_tpg_pins.csv``
      - serializer-side pin order
-     - ``gila_tpg-route-17``
+     - ``gila_tpg-route-19``
    * - ``tower_pair.gds``, ``.lef``, ``_CORNER.lib``, ``.v``,
        ``_CORNER.spef``
      - the partition's layout, abstract, timing views, netlist and
        extraction
-     - ``tower_pair-signoff-07``
+     - ``tower_pair-signoff-09``
    * - ``tower_pair_MODE_CORNER.sdc``
      - the partition's constraints with its port budgets, ``func`` and
        ``shift``
-     - ``tower_pair-signoff-06``
+     - ``tower_pair-signoff-09``
 
 The netlists leave out taps, fill and decap cells and keep the antenna
 diodes, because the SPEF routes through them. The flat netlist keeps the
@@ -145,12 +146,12 @@ Pins
 
 Pins on horizontal edges are 0.28 x 1.0 um and those on vertical edges
 1.0 x 0.3 um, each at the outline. Positions are those of the routed
-database of run ``gila_tpg-route-17``, as its abstract gives them. The GDS
+database of run ``gila_tpg-route-19``, as its abstract gives them. The GDS
 of both levels is written with the kit's LEF/DEF layer map, so each pin is
 drawn in metal over its full rectangle as well as on its pin layer
 (``met2.pin``, ``met3.pin``): all 455 signal pins of the top and all 285 of
-the partition (``scripts/pin_metal.py`` on runs ``gila_tpg-route-17`` and
-``tower_pair-signoff-07``). With the platform's map of earlier runs the
+the partition (``scripts/pin_metal.py`` on runs ``gila_tpg-route-19`` and
+``tower_pair-signoff-09``). With the platform's map of earlier runs the
 drawn metal covered 5% to 54% of a top pin and stopped short of the
 outline.
 
@@ -167,10 +168,9 @@ prompt, EF[5:0]} (Gila-TPG specification, sections Tower arithmetic and
 Latency). ``tp_valid`` is high in both cycles of a crossing's primitives.
 
 The table is generated by ``scripts/pin_order.tcl`` from the routed
-database of run ``gila_tpg-route-16``. ``make handoff`` writes the same
-rows as ``gila_tpg_pins.csv`` and reports in its manifest whether this
-table still matches them, and for the views of run ``gila_tpg-route-17`` it
-does.
+database of the top. ``make handoff`` writes the same rows as
+``gila_tpg_pins.csv`` and reports in its manifest whether this table still
+matches them, and for the views of run ``gila_tpg-route-19`` it does.
 
 .. csv-table:: Serializer-side pins
    :header-rows: 1
@@ -286,20 +286,21 @@ and its derates.
      - 0.744
    * - ``gila_tpg``
      - ss_100C_1v60
-     - 3.845 to 6.942
-     - 5.538 (``aclk`` 5.768)
+     - 3.855 to 6.908
+     - 5.592 (``aclk`` 5.669)
    * - ``gila_tpg``
      - tt_025C_1v80
-     - 2.119 to 3.661
-     - 3.080 (``aclk`` 3.180)
+     - 2.123 to 3.673
+     - 3.111 (``aclk`` 3.139)
    * - ``gila_tpg``
      - ff_n40C_1v95
-     - 1.399 to 2.525
-     - 2.019 (``aclk`` 2.065)
+     - 1.401 to 2.517
+     - 2.043 (``aclk`` 2.038)
 
-The views are those of ``make handoff`` from the layouts of
-``gila_tpg-route-17`` and ``tower_pair-signoff-07``, and the arrivals those
-of sign-off runs ``gila_tpg-signoff-06`` and ``tower_pair-signoff-07``.
+The views are those that the release run's ``make handoff`` wrote from the
+layouts of ``gila_tpg-route-19`` and ``tower_pair-signoff-09``, and the
+arrivals those of its sign-off runs ``gila_tpg-signoff-08`` and
+``tower_pair-signoff-09``.
 
 Port timing
 -----------
@@ -366,13 +367,13 @@ register shifts on ``clk``.
      - 2,277 each
 
 The flop counts are those of the final netlists of run
-``gila_tpg-route-17`` and of the partition of ``tower_pair-signoff-07``,
+``gila_tpg-route-19`` and of the partition of ``tower_pair-signoff-09``,
 where every register is a scan flop. The chains have no lockup latches.
-Every scan flop is a rising-edge flop on ``clk``, and the flow stops on a falling-edge flop, so the shift paths are covered
-by hold timing in mode ``shift`` instead. Shift through every chain was
-simulated on the same final netlists (``scripts/scan_shift.sh``), and all
-six chains passed. Their route is not clean, so this is not a sign-off
-result.
+Every scan flop is a rising-edge flop on ``clk``, and the flow stops on a
+falling-edge flop, so the shift paths are covered by hold timing in mode
+``shift`` instead. Shift through every chain was simulated on the same
+final netlists (``scripts/scan_shift.sh``), and all six chains passed. The
+top's route is not clean, so this is not a sign-off result.
 
 Supply
 ------
@@ -414,19 +415,19 @@ sign-off holds it to its own share:
    * - ``tower_pair``
      - 1.0%
      - 0.0077%, 0.0082%
-     - ``tower_pair-signoff-06``
+     - ``tower_pair-signoff-09``
    * - ``gila_tpg``
      - 2.0%
      - 0.047%, 0.046%
-     - ``gila_tpg-signoff-06``
+     - ``gila_tpg-signoff-08``
 
 Sign-off takes every pin shape of the level as an ideal supply (162
 ``met5`` shapes for each net on the top, 23 ``met4`` straps in the
 partition), and those shapes are whole straps. Its figures therefore leave
 out the drop along a strap from the chip's ring, which the chip's own
 analysis must include. The top's power in sign-off run
-``gila_tpg-signoff-06`` is 220.7 mW in the testbench's workload at tt, with
-each partition counted at the 19.59 mW of run ``tower_pair-signoff-07``.
+``gila_tpg-signoff-08`` is 221.2 mW in the testbench's workload at tt, with
+each partition counted at the 19.59 mW of run ``tower_pair-signoff-09``.
 The banks count only with what their timing view states, so the figure is
 an estimate.
 
@@ -443,20 +444,21 @@ its own, fed from the tree net that feeds the read clock gate above the
 latest of its port's read registers (Top-level floorplan, section Clock tree).
 The repair on the global route trims each chain so that the pin comes at
 least 0.3 ns after that register at the slow corner and 0.15 ns after it
-at the fast corner. On the routed layout of run ``gila_tpg-route-17``, with
-the flow's parasitics, the banks stand 0.40 to 0.54 ns after their latest
-read registers at slow and 0.13 to 0.19 ns after them at fast, so the order
-holds at both corners (``scripts/sram_read_window.sh clock``). Five banks
-at fast (0.129 to 0.148 ns) stay under the trim's margin. The delay at slow
-is taken from the read window.
+at the fast corner. On the routed layout of run ``gila_tpg-route-19``, with
+the flow's parasitics, the banks stand 0.392 to 0.465 ns after their latest
+read registers at slow and 0.129 to 0.170 ns after them at fast, so the
+order holds at both corners (``scripts/sram_read_window.sh clock``). Five
+banks at fast (0.129 to 0.147 ns) stay under the trim's margin there, which
+the trim meets on the global route's parasitics. The delay at slow is taken
+from the read window.
 
 The kit has a typical view of the macro only. Sign-off times the banks on
 that view with a 10% derate, early and late, which the SDC sets on the
 library cell, and a chip-level analysis must do the same. On the routed
-layout of run ``gila_tpg-route-17``, with the same parasitics, the read path
-passes the derated typical view at slow by at least 1.203 ns (bank 2
+layout of run ``gila_tpg-route-19``, with the same parasitics, the read path
+passes the derated typical view at slow by at least 1.304 ns (bank 2
 port 1). It misses on 15 of the 16 ports on a slow view that the project
-characterized from the macro's netlist, worst by 3.162 ns on bank 2 port 1,
+characterized from the macro's netlist, worst by 3.314 ns on bank 2 port 1,
 and that view reads 4.9 to 6.0 times slower than the typical view at tt.
 Every figure of the read path is therefore an estimate. The run-time copy
 of the view that the block was built and checked with leaves out the kit's 0.04 ns
@@ -466,8 +468,8 @@ and holds them to 1.0 ns.
 Open items
 ----------
 
-The top is not signed off. Sign-off run ``gila_tpg-signoff-06`` on the
-layout of ``gila_tpg-route-17`` gave SIGNOFF FAIL with 23 checks passed,
+The top is not signed off. Sign-off run ``gila_tpg-signoff-08`` on the
+layout of ``gila_tpg-route-19`` gave SIGNOFF FAIL with 23 checks passed,
 and routing, antenna, DRC, LVS, slack, clocks and electrical failed. Each
 item below stands in ``signoff/pending`` with its figure.
 
@@ -477,65 +479,81 @@ item below stands in ``signoff/pending`` with its figure.
    * - Item
      - State
    * - top-layout
-     - detailed routing of the top is not clean: it ended after iteration
-       14 with 475 violations, ``met1`` and ``met2`` shorts and spacing
-       among the crossbar's nets (``gila_tpg-route-17``); sign-off of its
-       GDS counts 440 routing markers, 80 DRC markers and 57 LVS shorts,
-       among them ``VDD`` joined to ``VSS`` through the router's ``met1``
-       shorts to the supply rails (``gila_tpg-signoff-06``)
+     - Detailed routing of the top is not clean. It ended after iteration 14
+       with 345 violations (228 shorts, 103 metal spacing and 14 cut
+       spacing, 198 of them on ``met1`` and 130 on ``met2``), 82 of them in
+       the three junction boxes and 33 at the notch's corner, where cells
+       abut the notch's west edge (``gila_tpg-route-19``). Sign-off of its
+       GDS counts 317 routing markers, 66 DRC markers (32 of ``m1.2`` and
+       29 of ``m2.2``) and 51 LVS shorts. Among them ``VDD`` is joined to
+       ``VSS`` through the router's ``met1`` shorts to the supply rails
+       (``gila_tpg-signoff-08``).
    * - top-antenna
-     - 497 nets break the antenna rule after detailed routing
-       (``gila_tpg-signoff-06``); the repair after detailed routing is
-       held back while the route is not clean
+     - The antenna repair after global routing left 21 violating nets with
+       2,959 diodes and 1,637 jumpers, and after detailed routing 487 nets
+       break the antenna rule (``gila_tpg-signoff-08``). The repair after
+       detailed routing is held back, because the router then starts again
+       from its first iteration.
    * - top-hold
-     - setup -0.307 ns at ss on 26 endpoints of the crossbar's selection
-       stage, and hold -0.074 ns at ss (7 endpoints), -0.007 ns at tt and
-       -0.016 ns at ff (``gila_tpg-signoff-06``); the repair on the routed
-       database runs at both corners but stays outside the flow while its
-       router leaves more violations than the route stage
+     - Setup is -0.161 ns at ss on 9 of 9,890 endpoints of the crossbar's
+       selection stage (``u_read0/entry_b[0]`` to
+       ``u_crossbar/slot_half[151]``), and hold is met at every corner and
+       mode by +0.016 ns or more (``gila_tpg-signoff-08``). The repair on
+       the routed database stays outside the flow. Its trial with every
+       repaired net laid again left no open net but read setup -0.111 ns
+       and a new hold miss of -0.038 ns at tt (trial ``gila_tpg-eco-08``,
+       run record ``eco-06``).
    * - top-clock-slew
-     - 39 register clock pins over 150 ps at tt, worst 263 ps; 481 data
-       pins are over 1 ns of slew at ss, worst 1.599 ns, and 4 over their
-       capacitance limit (``gila_tpg-signoff-06``)
+     - 40 register clock pins are over 150 ps at tt, worst 261 ps on
+       ``u_crossbar/slot_half[219]``. 631 data pins are over 1 ns of slew
+       at ss, worst 1.636 ns on ``u_bank5/u_sram/addr1[5]``, and 3 are over
+       their capacitance limit (``gila_tpg-signoff-08``).
    * - top-port-skew
-     - registers on port paths stand up to 0.648 ns from the mean at ss
-       (157 of 588 over 0.5 ns, ``gila_tpg-signoff-06``); the flow now
-       delays them to the core's mean, which has run only to the global
-       route
+     - Fixed. Every register on a port path stands within 500 ps of the
+       core's mean at ss, the farthest at 0.448 ns (``gila_tpg-signoff-08``).
    * - flat-timing
-     - flat timing with sign-off's parasitics fails on the final netlists
-       of ``gila_tpg-route-17``: setup -0.307 ns at slow in ``func`` (26
+     - Flat timing with sign-off's parasitics fails on the final netlists of
+       ``gila_tpg-route-19`` with setup -0.161 ns at slow in ``func`` (9
        endpoints, flat and through the partitions' views alike), and hold
-       -0.074 ns at slow and -0.016 ns at fast in both modes
-       (``scripts/flat_timing.sh``, 10 failures)
+       is met at slow and fast in both modes (``scripts/flat_timing.sh``).
    * - partition-view-boundary
-     - in run ``tower_pair-signoff-06`` the views agree with flat timing on
-       input setup and hold within 0.06 ns; in the top of
-       ``gila_tpg-route-17`` at slow the views read output hold up to
-       0.450 ns, through hold up to 0.377 ns and input setup up to
-       0.096 ns optimistic, with every boundary slack still positive
-       (``scripts/flat_timing.sh``)
+     - In run ``tower_pair-signoff-06`` the views agree with flat timing on
+       input setup and hold within 0.06 ns. In the top of
+       ``gila_tpg-route-19`` at slow in ``func`` the views read output
+       hold up to 0.440 ns (``u_pair2``), through hold up to 0.391 ns
+       (``u_pair2``) and input setup up to 0.296 ns (``u_pair1``)
+       optimistic, and every boundary slack stays positive
+       (``scripts/flat_timing.sh`` with the parasitics of
+       ``gila_tpg-signoff-08``).
    * - sram-read-window
-     - the read path misses the estimated slow view on 15 of 16 ports,
-       worst -3.162 ns on bank 2 port 1 (``gila_tpg-route-17``, section
-       SRAM banks)
+     - The read path misses the estimated slow view on 15 of 16 ports,
+       worst -3.314 ns on bank 2 port 1 (``gila_tpg-route-19``, section
+       SRAM banks). The banks' clock order holds at both corners.
    * - scan-shift
-     - passes on the final netlists of ``gila_tpg-route-17``, whose route
-       is not clean; four-state simulation of the RTL passes
+     - Passes on the final netlists of ``gila_tpg-route-19`` and
+       ``tower_pair-signoff-09``, whose top route is not clean. The
+       four-state simulation of the RTL passes.
    * - targets
-     - passes on ``gila_tpg-signoff-06``: static drop 0.054% on ``VDD``
-       and 0.055% on ``VSS`` over both levels, channels 40.00 um, 82,362
-       cells as placed (1.11 of the estimate)
+     - Passes on ``gila_tpg-signoff-08`` and ``tower_pair-signoff-09``,
+       with a static drop over both levels of 0.054% on ``VDD`` and 0.055%
+       on ``VSS``, channels of 40.00 um at most and 82,362 cells as placed
+       (1.11 of the estimate).
    * - handoff-views
-     - the views come from ``gila_tpg-route-17`` and
-       ``gila_tpg-signoff-06`` and from ``tower_pair-signoff-07``; the
-       top's views are not signed off and do not come from a release run
+     - The views come from ``gila_tpg-route-19`` and
+       ``gila_tpg-signoff-08`` and from ``tower_pair-signoff-09``, the
+       release run's build. The top's views are not signed off.
    * - make-signoff
-     - run end to end once at 1cc1464 (run record ``release-1``), whose
-       top netlist held five feed nets named like their buffers (fixed at
-       f2950e3); the release run at a commit with the fix has not been made
-   * - top-congestion, top-crossings, top-spef-names, top-record,
-       top-pin-metal
-     - fixed or recorded, and kept until the top is signed off; the global
-       route of ``gila_tpg-route-17`` has no overflow, and every signal pin
-       of both levels' GDS is drawn in metal
+     - The release run at ``fbd34ba`` (run record ``release-1.0``) built
+       both levels to GDS from an empty build folder and ran sign-off at
+       both levels and the project's checks. The partition signs off and
+       passes its release bars (``tower_pair-release-05``), and the top
+       does not (``gila_tpg-signoff-08``, ``gila_tpg-release-01``).
+   * - top-record
+     - ``runs/signoff.csv`` holds the top's figures of sign-off run
+       ``gila_tpg-signoff-08`` (SIGNOFF FAIL), made with ``--record``.
+   * - top-congestion, top-crossings, top-spef-names, top-pin-metal
+     - Fixed, and kept until the top is signed off. The global route of
+       ``gila_tpg-route-19`` has no overflow after 47 of its 50 rip-up
+       iterations, the crossings, parasitics, power and IR checks pass in
+       ``gila_tpg-signoff-08``, and every signal pin of both levels' GDS is
+       drawn in metal.

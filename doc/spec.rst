@@ -157,12 +157,12 @@ after the next rising edge.
 
 Sign-off times the banks on the kit's typical view with a 10% derate, early
 and late. On the project's slow view, characterized from the macro's
-netlist (``scripts/sram_slow_view.tcl``), the read path misses on port 1 of
-banks 1, 3 and 5, worst by 0.693 ns on bank 5, while the derated typical
-view passes it by 3.59 ns (global route of run ``gila_tpg-route-12b``,
-placement parasitics). Every figure of the read path is therefore an
-estimate, and the miss is a known weakness, listed as the open item
-``sram-read-window``.
+netlist (``scripts/sram_slow_view.tcl``), the read path misses on 15 of the
+16 bank ports, worst by 3.314 ns on bank 2 port 1, while the derated
+typical view passes it by at least 1.304 ns (routed layout of run
+``gila_tpg-route-19``, the flow's parasitics). Every figure of the read path
+is therefore an estimate, and the miss is a known weakness, listed as the
+open item ``sram-read-window``.
 
 Bank *b* holds the tables of channels 4 *b* to 4 *b* + 3, so link *L* feeds
 banks 2 *L* and 2 *L* + 1. Channel *g* uses lane *g* mod 4 of bank *g* / 4.
@@ -513,7 +513,7 @@ that corner, so a stage holds about eight such levels and its wire.
      - 6.24 - 0.58 (read at typical, derated 10%) - 0.81, about 4.8 ns for
        wire. This is an estimate, because the macro has a typical view
        only, and on the slow view characterized from its netlist the path
-       misses on port 1 (section Table banks)
+       misses on 15 of the 16 ports (section Table banks)
    * - read register through the crossbar (E3 to E4, E4 to E5)
      - one cycle for the entry and half selection, up to about 1 mm of wire,
        three mux levels and a fanout of 32

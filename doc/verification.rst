@@ -74,8 +74,9 @@ primitive carries the pulse and counts the core cycles from link word 0 of
 the pulse's crossing on the pins to ``tp_data`` word 0 of that primitive. It
 subtracts 13 cycles, which the specification fixes (one from the pins to
 E0, 11 in the partition and one to the output register), and requires the
-result to be seven for every source and slot. On the RTL of commit
-``b97c450`` all 1,024 routes gave seven (run ``rtl_return``).
+result to be seven for every source and slot. In the release run's
+sign-off (run ``gila_tpg-signoff-08``) all 1,024 routes gave seven, on the
+RTL and on the final netlist.
 
 Reference model
 ---------------
@@ -133,10 +134,8 @@ The benches with coverage and mutants take most of the time.
 Sign-off results
 ----------------
 
-The top's function checks come from ``signoff run signoff/gila_tpg.toml
---only lock,design,bench,coverage,mutants`` on the RTL of commit
-``b97c450`` (run ``rtl_return``), and the partition's from its whole
-sign-off run ``tower_pair-signoff-06``.
+The function checks below come from the release run's sign-off runs
+``gila_tpg-signoff-08`` and ``tower_pair-signoff-09``.
 
 .. list-table::
    :header-rows: 1
@@ -146,16 +145,16 @@ sign-off run ``tower_pair-signoff-06``.
      - Coverage
      - Mutants
      - Survivors
-   * - ``gila_tpg`` (run ``rtl_return``)
+   * - ``gila_tpg`` (run ``gila_tpg-signoff-08``)
      - 8 runs and 3 extra runs pass
      - pass, 100% of lines and 99.55% of branches
-     - pass
+     - pass, 29 of 30 and 15 of 20 in control logic
      - 15, 100, 101, 106, 107, 109
    * - ``tower_pair``, tested through the top bench and its own (run
-       ``tower_pair-signoff-06``)
+       ``tower_pair-signoff-09``)
      - pass
      - pass, 100% of lines and of branches
-     - pass
+     - pass, 30 of 30 and 20 of 20 in control logic
      - none
 
 The top's six survivors are judged to change nothing at the pins under any
@@ -169,7 +168,7 @@ aligner's valid pipeline that is redundant while ``bx_phase`` alternates.
 
 At the release bars only the design's own bench counts, which for the
 partition is the top's bench, and there mutant 92 of the partition
-survives (run ``tower_pair-release-01``): it shifts ``slot_error`` into
+survives (run ``tower_pair-release-05``): it shifts ``slot_error`` into
 ``error_history`` in the cycles where ``load[0]`` is low instead of the
 cycle where it is high. It changes nothing at the top's pins. The slot
 register loads ``slot_error`` only at the E6 edge, so the flag holds over a
@@ -189,14 +188,16 @@ and with it sign-off's mutant check catches mutant 92 by that test
 (``signoff run signoff/tower_pair.toml --only bench,coverage,mutants`` on
 the proposed configuration, run ``xmut92``).
 
-The partition is signed off. Its whole run (``signoff run
-signoff/tower_pair.toml --record``, run ``tower_pair-signoff-07``, commit
-``164c364``) gave SIGNOFF PASS with 28 checks, the gate-level simulation of
-the benches among them, with +0.072 ns of setup and +0.077 ns of hold. The
-top is not signed off. Its last whole run, ``gila_tpg-signoff-06`` on the
-GDS of run ``gila_tpg-route-17``, gave SIGNOFF FAIL with 23 checks passed,
-and routing, antenna, drc, lvs, slack, clocks and electrical failed (run
-record ``signoff-06``). Its gate-level runs of the bench's ``route`` test
+The partition is signed off. Its whole run in the release run
+(``signoff run signoff/tower_pair.toml --record``, run
+``tower_pair-signoff-09``, commit ``fbd34ba``) gave SIGNOFF PASS with 28
+checks, the lock and the gate-level simulation of the benches among them,
+with +0.072 ns of setup and +0.077 ns of hold. The release bars pass with
+29 checks (run ``tower_pair-release-05``). The top is not signed
+off. Its sign-off in the release run, ``gila_tpg-signoff-08`` on the GDS of
+run ``gila_tpg-route-19``, gave SIGNOFF FAIL with 23 checks passed, and
+routing, antenna, drc, lvs, slack, clocks and electrical failed (run
+record ``release-1.0``). Its gate-level runs of the bench's ``route`` test
 on the final netlist printed a bank latency of 7 cycles, and every
 gate-level run passed. Each miss stands in ``signoff/pending`` with its
 figure.
@@ -206,13 +207,11 @@ Project checks
 
 The checks below cover what sign-off does not. ``make signoff``
 (``scripts/signoff.sh``) rebuilds both levels from an empty build folder and
-runs sign-off and every one of them. It ran end to end once, at commit
-1cc1464 (run record ``release-1``), where the top's netlist held five nets
-named like cells: scan shift, flat timing and the targets failed on them
-there, the four-state simulation and the pin metal passed. Each check was
+runs sign-off and every check below but the floorplan check. Each check was
 seen to fail on the input given in the table. The results in the table are
-those of the build of ``gila_tpg-route-17``, except the four-state
-simulation, which runs on the RTL.
+those of the release run at commit ``fbd34ba`` (run record
+``release-1.0``), except the four-state simulation, which runs on the RTL,
+and the floorplan check.
 
 .. list-table::
    :header-rows: 1
@@ -228,8 +227,8 @@ simulation, which runs on the RTL.
        partitions, and compares each chain's length with its count of scan
        flops
      - all six chains pass on the final netlists of run
-       ``gila_tpg-route-17`` and of the partition of
-       ``tower_pair-signoff-07`` (4,019 and 2,277 flops, 375 s)
+       ``gila_tpg-route-19`` and of the partition of
+       ``tower_pair-signoff-09`` (4,019 and 2,277 flops)
      - a cut, swapped or inverted link, an open ``SCD``, a missing netlist
    * - ``scripts/four_state.sh``
      - Starts both levels from all-X in Icarus, releases each reset after
@@ -237,49 +236,50 @@ simulation, which runs on the RTL.
        primitives to be known for 200 cycles and through a register write
        and two reads
      - all six runs pass on the RTL, two of the partition and four of the
-       top, run with the checks on ``gila_tpg-route-16``
+       top
      - a removed reset of ``s_axi_bvalid`` or of the partition's
        ``tp_valid``
    * - ``scripts/flat_timing.sh``
      - Times the top with the four partitions as their own netlists and
        SPEF, one ``sta`` run for each mode and corner, and compares the
        boundary with the partition's timing views
-     - fails on the final netlists of run ``gila_tpg-route-17`` with the
-       parasitics of ``gila_tpg-signoff-06``, as the top does: setup
-       -0.307 ns at slow in ``func`` (26 endpoints, the same through the
-       partition's views), hold -0.074 ns at slow (7) and -0.016 ns at fast
-       (2) in both modes, 10 failures in 304 s
+     - fails on the final netlists of run ``gila_tpg-route-19`` with the
+       parasitics of ``gila_tpg-signoff-08``, as the top does: setup
+       -0.161 ns at slow in ``func`` (9 endpoints, the same through the
+       partition's views), with hold met at slow and fast in both modes
      - a missing cell, an unannotated net, a missing SPEF, negative slack
    * - ``scripts/check_targets.tcl``
      - Holds the plain channels between the partitions to 40 um and the two
        levels' static drop to 3% per rail, and reports the partition's
        starting utilization and the cells as placed
-     - passes on run ``gila_tpg-signoff-06``: drop 0.054% on ``VDD`` and
-       0.055% on ``VSS``, channels 40.00 um, 82,362 cells at all levels
-       (1.11 of the estimate of 74,000)
+     - passes on runs ``gila_tpg-signoff-08`` and
+       ``tower_pair-signoff-09``: drop 0.054% on ``VDD`` and 0.055% on
+       ``VSS``, channels 40.00 um, 82,362 cells at all levels (1.11 of the
+       estimate of 74,000)
      - a moved partition, a missing bank, a drop over 3%
    * - ``scripts/check_floorplan.tcl``
      - Holds the placed databases to the targets of the Top-level
        floorplan, section Floorplan check
      - passes on the partition in CI, and on the placement that run
        ``gila_tpg-route-17`` was built from (4,019 scan flops, no cell in
-       a keep-out or plain channel)
+       a keep-out or plain channel). ``make signoff`` does not run it, so
+       it has no result on the release run
      - a flipped bank, a moved partition (run record ``place-01``)
    * - ``scripts/sram_read_window.sh read``
      - Times every bank port's read path at the slow corner on a slow view
        characterized from the kit's netlist in ngspice and on the derated
        typical view
-     - fails on the routed layout of run ``gila_tpg-route-17`` (the flow's
+     - fails on the routed layout of run ``gila_tpg-route-19`` (the flow's
        parasitics): 15 of the 16 ports miss on the estimated view, worst
-       -3.162 ns on bank 2 port 1, and the typical view passes by at least
-       +1.203 ns
+       -3.314 ns on bank 2 port 1, and the typical view passes by at least
+       +1.304 ns
      - the design itself, on the estimated view
    * - ``scripts/sram_read_window.sh clock``
      - Compares each bank's clock-pin arrival with its latest read
        register, slow and fast corner each loaded alone
-     - passes on the routed layout of run ``gila_tpg-route-17`` (the
-       flow's parasitics): every bank 0.40 to 0.54 ns after its latest
-       read register at slow and 0.13 to 0.19 ns at fast
+     - passes on the routed layout of run ``gila_tpg-route-19`` (the
+       flow's parasitics): every bank 0.392 to 0.465 ns after its latest
+       read register at slow and 0.129 to 0.170 ns at fast
      - the clock-tree database of run ``gila_tpg-route-13`` with bank 3's
        clock pins moved ahead of its five delay cells: bank 3 clocked 1.581
        ns (slow) and 0.567 ns (fast) before its latest read register, two
@@ -287,8 +287,8 @@ simulation, which runs on the RTL.
    * - ``scripts/pin_metal.py``
      - Measures the drawn metal under every signal pin of a level's GDS
        against the pin's rectangle in the DEF
-     - passes on the GDS of run ``gila_tpg-route-17`` (455 of 455 pins fully
-       drawn) and of the partition of ``tower_pair-signoff-07`` (285 of 285)
+     - passes on the GDS of run ``gila_tpg-route-19`` (455 of 455 pins fully
+       drawn) and of the partition of ``tower_pair-signoff-09`` (285 of 285)
      - the partition's GDS of ``tower_pair-signoff-06``, written with the
        platform's layer map: 0 of 285 pins fully drawn, exit status 1
 

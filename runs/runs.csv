@@ -74,3 +74,8 @@ gila_tpg-eco-07,gila_tpg,trial: routed-database repair of route-18's renamed cop
 gila_tpg-notch-01,gila_tpg,trial: rows above the notch floor ended two sites short of its west edge; placement legal and the floorplan check passes but the global route ended with 75 overflowed gcell edges between banks (GRT-0116); not kept,,,,75,,,720d93a
 gila_tpg-cts-02,gila_tpg,trial: heavy clock nets of the register tree split after the tree on the release run's placement through the repaired global route (register clock pins over 150 ps at tt on the global route 29 to 0; worst 228.8 to 131.2 ps; not routed),0.213,0.000,0.050,0,,,f63da25
 gila_tpg-eco-08,gila_tpg,trial: routed-database repair of route-18's renamed copy with every repaired net handed to the global router (no open net; 227 violations after iteration 14; sign-off SIGNOFF FAIL 21 passed with hold -0.038 ns at tt),-0.111,0.363,-0.038,0,227,,dc31715
+tower_pair-signoff-09,tower_pair,sign-off in the release run of make signoff at fbd34ba (SIGNOFF PASS; 28 passed; lock among them),0.072,0.000,0.077,0,0,189297,fbd34ba
+tower_pair-release-05,tower_pair,release bars on the release run (SIGNOFF PASS; 29 passed),0.072,0.000,0.077,0,0,189297,fbd34ba
+gila_tpg-route-19,gila_tpg,detailed routing in the release run of make signoff at fbd34ba (345 violations after iteration 14 in 2 h 13 min; 487 antenna nets; as route-18),1.065,0.000,0.050,0,345,,fbd34ba
+gila_tpg-signoff-08,gila_tpg,sign-off of route-19 in the release run (SIGNOFF FAIL; 23 passed; failed routing antenna drc lvs slack clocks electrical),-0.161,0.623,0.016,0,345,417728,fbd34ba
+gila_tpg-release-01,gila_tpg,release bars on route-19 (SIGNOFF FAIL; 24 passed; failed routing antenna drc lvs slack clocks electrical),-0.161,0.623,0.016,0,345,417728,fbd34ba
