@@ -206,6 +206,26 @@ Project checks
        again in the clone once the run table named this run's rows (see
        below)
 
+Hand-off
+--------
+
+After the run table held this run's rows (commit ``badef3a``), the clone
+was brought to that commit and ``make handoff`` was run again on the same
+build. Its views equal those that the run wrote, file for file (sha256),
+and its manifest names the runs:
+
+.. code-block:: text
+
+   commit: badef3a73c4fe7a79a612122be9b9e2a161cb716
+   working tree: clean
+   tower_pair layout: layout judged by tower_pair-signoff-09
+   tower_pair sign-off: tower_pair-signoff-09, SIGNOFF PASS, commit fbd34ba, sources changed since: none
+   tower_pair clk insertion delay in the ss_100C_1v60 view, rise: 1.76002 to 1.96797 ns
+   gila_tpg layout: gila_tpg-route-19
+   gila_tpg sign-off: gila_tpg-signoff-08, SIGNOFF FAIL, commit fbd34ba, sources changed since: none
+   gila_tpg clk insertion delay in the ss_100C_1v60 view, rise: 3.85459 to 6.90834 ns
+   pin table in the integration notes: matches gila_tpg/gila_tpg_pins.csv
+
 What is open
 ------------
 
