@@ -9,7 +9,7 @@ The top level `gila_tpg` is an L-shaped block with the eight banks around
 the crossbar band, and four instances of the hardened partition `tower_pair`
 form the primitives.
 
-**Release 1.0 is commit `fbd34ba`**, built and checked by one `make signoff`
+**Release 1.0 is commit `fbd34ba`** (tag `v1.0`), built and checked by one `make signoff`
 from an empty build folder (run record `release-1.0`). The partition is
 signed off. **The top is not signed off**: its sign-off gives SIGNOFF FAIL
 on routing, antennas, DRC, LVS, setup at the slow corner, clock-pin slew and
