@@ -109,6 +109,7 @@ foreach inst $changed {
 # Nets that the repair joined, split or made: when a buffer goes, its two
 # nets become one, whose wire then holds a diagonal step between the old
 # buffer's pins, which the detailed router refuses (DRT-1010).
+set rerouted [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -116,6 +117,7 @@ foreach net [$block getNets] {
   set name [$net getName]
   if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
     dict set touched $name $net
+    dict set rerouted $name $net
   }
 }
 dict for {name net} $touched {
@@ -141,9 +143,20 @@ set_global_routing_layer_adjustment met5 0.0
 # with escaped brackets among the 398 (run record eco-05, trial eco-07): those
 # nets kept their old guides, and two new nets of repair buffers got none and
 # were left open.
+# Only nets whose pins changed get new guides, and the nets of cells that
+# were only resized or moved are laid again along the route stage's guides.
+# New guides for all 398 nets of trial eco-08 moved wires onto bank 3's
+# corner and cost hold on a scan path (run record eco-06); with 106 new
+# guides the router ended at 135 violations against 227 (run record eco-07).
 dict for {name net} $touched {
+  if {[llength [$net getGuides]] == 0} {
+    dict set rerouted $name $net
+  }
+}
+dict for {name net} $rerouted {
   grt::add_net_to_route $net
 }
+puts "eco $corner: [dict size $rerouted] nets with new guides"
 global_route -allow_congestion -congestion_iterations 10 \
   -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion_$corner.rpt
 
