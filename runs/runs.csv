@@ -79,3 +79,4 @@ tower_pair-release-05,tower_pair,release bars on the release run (SIGNOFF PASS; 
 gila_tpg-route-19,gila_tpg,detailed routing in the release run of make signoff at fbd34ba (345 violations after iteration 14 in 2 h 13 min; 487 antenna nets; as route-18),1.065,0.000,0.050,0,345,,fbd34ba
 gila_tpg-signoff-08,gila_tpg,sign-off of route-19 in the release run (SIGNOFF FAIL; 23 passed; failed routing antenna drc lvs slack clocks electrical),-0.161,0.623,0.016,0,345,417728,fbd34ba
 gila_tpg-release-01,gila_tpg,release bars on route-19 (SIGNOFF FAIL; 24 passed; failed routing antenna drc lvs slack clocks electrical),-0.161,0.623,0.016,0,345,417728,fbd34ba
+gila_tpg-eco-09,gila_tpg,trial: routed-database repair of route-18's renamed copy with new guides only for the 106 nets whose pins changed (135 violations after iteration 14; sign-off SIGNOFF FAIL 21 passed; no open net; hold met),-0.031,0.054,0.013,0,135,,5fccf3e
