@@ -94,9 +94,11 @@ Since the release, on `main` and not yet in a release:
 - The repair on the routed database (`make gila_tpg-eco`) hands every net
   it changed to the global router as a database object and stops on a net
   without guides or wires. Before, 222 of 398 names were not found, and two
-  new nets were left open (run record `eco-06`). Without opens, its trial
-  ended at 227 router violations, setup -0.111 ns and a new hold miss of
-  -0.038 ns, so it stays outside the chain to the final stage. Its
+  new nets were left open (run record `eco-06`). It now gives new guides
+  only to nets whose pins changed; its trial on release-1's layout then
+  ended at 135 router violations, and sign-off read setup -0.031 ns with
+  hold met, 120 routing markers, 13 DRC markers and 16 LVS shorts (run
+  record `eco-07`). It stays outside the chain to the final stage. Its
   extraction now uses the kit's rules for the corner, which read sign-off's
   own -0.161 ns on the release-1 layout.
 
@@ -136,8 +138,9 @@ writes its views from the routed layout, one corner a session, and
 `make gila_tpg-final` builds the top, with hold repaired after the clock
 tree (`gila_tpg-hold`) and setup, slew and hold repaired on the global route
 (`gila_tpg-grt`), one corner and mode a session. The repair on the routed
-database (`make gila_tpg-eco`) is outside that chain, since without open
-nets it made new hold and clock-pin misses (run record `eco-06`). Each
+database (`make gila_tpg-eco`) is outside that chain, while its fast
+session and its hour of routing have not been tried in it (run record
+`eco-07`). Each
 stage runs again only when the content of its inputs changes.
 `make signoff` rebuilds both levels from an empty build folder, runs
 `signoff` at both levels with `--record` and the project's checks, and
