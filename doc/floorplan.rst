@@ -561,7 +561,11 @@ ended at 168 violations against that route's 345, but left two nets of new
 repair buffers open (trial ``eco-07``, run record ``eco-05``). With every
 repaired net handed to the global router it left no open net, but ended at
 227 violations with a new hold miss of -0.038 ns at tt (trial ``eco-08``,
-run record ``eco-06``), so it stays outside the chain to the final stage.
+run record ``eco-06``). With new guides only for the nets whose pins
+changed it ended at 135, and sign-off read setup -0.031 ns with hold met
+(trial ``eco-09``, run record ``eco-07``). It stays outside the chain to
+the final stage until its fast session is tried and its hour of routing
+fits the rebuild.
 
 Pins
 ----

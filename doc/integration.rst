@@ -502,7 +502,9 @@ item below stands in ``signoff/pending`` with its figure.
        the routed database stays outside the flow. Its trial with every
        repaired net laid again left no open net but read setup -0.111 ns
        and a new hold miss of -0.038 ns at tt (trial ``gila_tpg-eco-08``,
-       run record ``eco-06``).
+       run record ``eco-06``). With new guides only where pins changed it
+       read setup -0.031 ns with hold met (trial ``gila_tpg-eco-09``, run
+       record ``eco-07``).
    * - top-clock-slew
      - 40 register clock pins are over 150 ps at tt, worst 261 ps on
        ``u_crossbar/slot_half[219]``. 631 data pins are over 1 ns of slew
