@@ -72,7 +72,7 @@ gila_tpg-signoff-07,gila_tpg,sign-off of route-18 in the rebuild release-1 (SIGN
 gila_tpg-preview-01,gila_tpg,trial: sign-off of route-18's final database with the five feed nets renamed in a copy (SIGNOFF FAIL; 22 passed; failed routing antenna drc lvs slack clocks electrical and levels record of the copy),-0.161,0.623,0.016,0,345,417728,1cc1464
 gila_tpg-eco-07,gila_tpg,trial: routed-database repair of route-18's renamed copy with sign-off's parasitics (slow session; 168 violations after iteration 14; sign-off SIGNOFF FAIL 21 passed; 2 open nets),-0.057,0.129,,0,168,,9048dc5
 gila_tpg-notch-01,gila_tpg,trial: rows above the notch floor ended two sites short of its west edge; placement legal and the floorplan check passes but the global route ended with 75 overflowed gcell edges between banks (GRT-0116); not kept,,,,75,,,720d93a
-gila_tpg-cts-02,gila_tpg,trial: heavy clock nets of the register tree split after the tree on the release run's placement through the repaired global route (register clock pins over 150 ps at tt on the global route 29 to 0; worst 228.8 to 131.2 ps; not routed),0.213,0.000,0.050,0,,,f63da25
+gila_tpg-cts-02,gila_tpg,trial: heavy clock nets of the register tree split after the tree on the release run's placement, routed and signed off in a scratch folder (no register clock pin over 150 ps at tt at sign-off, worst 134 ps; 370 violations after iteration 14; SIGNOFF FAIL with setup -1.332 ns and hold -0.140 ns at ss; split left off),-1.332,43.34,-0.140,0,370,,f63da25
 gila_tpg-eco-08,gila_tpg,trial: routed-database repair of route-18's renamed copy with every repaired net handed to the global router (no open net; 227 violations after iteration 14; sign-off SIGNOFF FAIL 21 passed with hold -0.038 ns at tt),-0.111,0.363,-0.038,0,227,,dc31715
 tower_pair-signoff-09,tower_pair,sign-off in the release run of make signoff at fbd34ba (SIGNOFF PASS; 28 passed; lock among them),0.072,0.000,0.077,0,0,189297,fbd34ba
 tower_pair-release-05,tower_pair,release bars on the release run (SIGNOFF PASS; 29 passed),0.072,0.000,0.077,0,0,189297,fbd34ba

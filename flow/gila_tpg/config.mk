@@ -107,6 +107,12 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export PRE_CTS_TCL = $(LEVEL_HOME)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_HOME)/post_cts.tcl
+# Clock nets of the register tree whose sinks read over this slew at the
+# slow corner (ns) get a second driver (split_clock_nets.tcl); empty leaves
+# the tree as built. At 0.18 the routed trial cts-02 had no register clock
+# pin over 150 ps at tt, against 40 in release 1.0, but setup fell to
+# -1.332 ns and hold to -0.140 ns at ss (run record cts-02), so it is off.
+export CLOCK_SPLIT_SLEW ?=
 export HOLD_SLACK_MARGIN = 0.05
 
 # routing

@@ -31,36 +31,38 @@ repair_clock_nets -max_wire_length 600
 detailed_placement
 estimate_parasitics -placement
 
-# 0.18 ns at the slow corner is about 120 ps at the typical one. On release
-# 1.0's placement the split left no register clock pin over 120.7 ps at the
-# typical corner on the placement's estimate and 131 ps on the global route,
-# the routed top reading some 20% more (run record cts-02).
 source [file join [file dirname [info script]] split_clock_nets.tcl]
-set flop_latency [flop_mean_arrival]
-for {set pass 0} {$pass < 3} {incr pass} {
-  set split [split_heavy_clock_nets 0.18]
-  puts "clock nets split: $split"
-  if {$split == 0} {
-    break
+
+# heavy clock nets split, when CLOCK_SPLIT_SLEW gives the limit at the slow
+# corner (config.mk)
+if {$::env(CLOCK_SPLIT_SLEW) ne ""} {
+  set flop_latency [flop_mean_arrival]
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set split [split_heavy_clock_nets $::env(CLOCK_SPLIT_SLEW)]
+    puts "clock nets split: $split"
+    if {$split == 0} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
   }
+
+  # The halves can arrive earlier than the whole nets did, which would leave
+  # the link registers' gates on the macro tree late against the core. So
+  # the register tree's root gets delay cells back to the latency that the
+  # tree builder balanced against the macro tree, if the flops' mean came
+  # earlier.
+  set register_root [$block findInst clkbuf_regs_0_clk]
+  if {$register_root eq "NULL"} {
+    utl::error FLW 834 "no root buffer clkbuf_regs_0_clk of the register tree"
+  }
+  set before [flop_mean_arrival]
+  set added [restore_latency $register_root $flop_latency]
   detailed_placement
   estimate_parasitics -placement
+  puts [format "register tree: flops at %.3f ns before the split, %.3f after it, %.3f with %d delay cells" \
+    $flop_latency $before [flop_mean_arrival] $added]
 }
-
-# The halves can arrive earlier than the whole nets did, which would leave
-# the link registers' gates on the macro tree late against the core. So the
-# register tree's root gets delay cells back to the latency that the tree
-# builder balanced against the macro tree, if the flops' mean came earlier.
-set register_root [$block findInst clkbuf_regs_0_clk]
-if {$register_root eq "NULL"} {
-  utl::error FLW 834 "no root buffer clkbuf_regs_0_clk of the register tree"
-}
-set before [flop_mean_arrival]
-set added [restore_latency $register_root $flop_latency]
-detailed_placement
-estimate_parasitics -placement
-puts [format "register tree: flops at %.3f ns before the split, %.3f after it, %.3f with %d delay cells" \
-  $flop_latency $before [flop_mean_arrival] $added]
 
 # read registers to the core's mean arrival
 # Each read clock gate stands on a leaf of the tree, so its registers come

@@ -105,10 +105,49 @@ Result
      - +0.063, +0.050 ns
      - +0.050, +0.050 ns
 
-Setup after the repair on the global route keeps 0.213 ns against 1.065 ns
-in the release run. The global route differs throughout (the split adds 125
-buffers), and the worst data slews before repair, up to 6.5 ns, lie on
-detoured nets in both runs, so the loss has not been traced to the clock
-tree. The split is in the flow from this trial on; the next rebuild routes
-it, and its sign-off decides whether the clock-pin slew check passes and
-what setup costs.
+Routed
+------
+
+The trial was then routed (15 iterations at 8 threads, 370 violations after
+iteration 14 against the release run's 345) and signed off in its scratch
+folder. ``gatesim``, ``size`` and ``equiv`` could not run there (no
+synthesized netlist in the folder), and ``levels`` and ``record`` fail for
+want of the partition's sign-off beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - release run (``gila_tpg-signoff-08``)
+     - this trial
+   * - register clock pins over 150 ps at tt
+     - 40, worst 261 ps
+     - none, worst 134 ps
+   * - port skew at ss
+     - 0.448 ns
+     - 0.501 ns, 3 of 588 over (``u_link3/code[19]``)
+   * - setup at ss
+     - -0.161 ns (9 endpoints)
+     - -1.332 ns (59 endpoints, ``u_read3/upper_half`` to
+       ``u_crossbar/slot_half[190]``)
+   * - hold
+     - met, +0.016 ns
+     - -0.140 ns at ss (17 endpoints), -0.133 ns at tt (36), -0.035 ns at
+       ff (4), table address registers to the banks' ``addr0`` pins
+   * - routing markers (router), DRC, LVS shorts
+     - 317 (345), 66, 51
+     - 339 (370), 57, 49
+   * - antenna nets, data pins over 1 ns at ss
+     - 487, 631
+     - 503, 437
+   * - power of the top at tt
+     - 142.9 mW without the partitions, clock tree 18.1 mW
+     - 145.0 mW, clock tree 19.8 mW
+
+The split clears the clock-pin slew check, as judged on the global route,
+but the routed top loses 1.2 ns of setup and misses hold into the banks'
+address pins, which the global route's repair did not show (+0.213 ns
+setup, +0.050 ns hold). The cause has not been traced. The split stays in
+the flow as an option that is off (``CLOCK_SPLIT_SLEW`` in
+``flow/gila_tpg/config.mk``), and with it off the clock-tree stage gives
+the release run's database.

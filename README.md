@@ -85,12 +85,11 @@ check (time by stage in run record `release-1.0`). Its count line reads
 only) and the read path on the estimated slow view fail.
 
 Since the release, on `main` and not yet in a release:
-- The clock-tree stage splits clock nets of the register tree whose sinks
-  read over 0.18 ns of slew at slow. On the release's placement this took
-  the register clock pins over 150 ps at tt from 29 to 0 on the global
-  route's estimate (worst 228.8 to 131.2 ps), with no overflow and setup
-  +0.213 ns after the global route's repair against +1.065 ns (run record
-  `cts-02`). It has not been routed.
+- The clock-tree stage can split clock nets of the register tree whose
+  sinks read over a given slew at slow (`CLOCK_SPLIT_SLEW`). Routed and
+  signed off in a trial it left no register clock pin over 150 ps at tt
+  (worst 134 ps), but setup fell to -1.332 ns and hold to -0.140 ns at ss
+  (run record `cts-02`), so the option is off.
 - The repair on the routed database (`make gila_tpg-eco`) hands every net
   it changed to the global router as a database object and stops on a net
   without guides or wires. Before, 222 of 398 names were not found, and two
