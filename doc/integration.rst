@@ -344,7 +344,10 @@ least 16 ``clk`` cycles and ``axi_rst_n`` for at least 4 ``aclk`` cycles
 (Gila-TPG specification, section Resets). The tables are never reset and
 ``rst_n`` sets the trigger mask, so software loads the tables after
 power-up before it clears the mask. In shift mode the synchronizers are
-bypassed and the resets act straight from their pins.
+bypassed and the resets act straight from their pins. A four-state
+simulation must assert ``axi_rst_n`` no later than ``rst_n``, because the
+core reset waits for the AXI slave to be idle, which is unknown until
+``axi_rst_n`` acts.
 
 Test and scan
 -------------

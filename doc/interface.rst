@@ -117,7 +117,9 @@ Partition ports
    * - ``rst_n``
      - 1
      - in
-     - synchronized core reset from the top, active low, synchronous
+     - synchronized core reset from the top, active low, synchronous; in
+       functional mode it changes only at crossing boundaries and stays low
+       for at least 8 cycles
    * - ``slot_data``
      - 176
      - in
@@ -126,7 +128,8 @@ Partition ports
    * - ``slot_valid``
      - 1
      - in
-     - high in the cycle before E7, once for every crossing
+     - high in the cycle before E7, once for every crossing; first high in
+       the cycle that starts 7 cycles after ``rst_n`` rises
    * - ``slot_error``
      - 1
      - in
@@ -205,7 +208,8 @@ outside the map, gets SLVERR. A read with SLVERR returns zero.
      - LAST_BX
      - read
      - 0
-     - bits 7 to 0 crossing number on link 0 of the last crossing
+     - bits 7 to 0 crossing number on link 0 of the last crossing, taken at
+       every crossing, whether or not link 0 is valid
    * - 0x4100 + 4 *s*
      - MAP[*s*]
      - read, write while masked
@@ -246,7 +250,8 @@ leaves the count at one.
    * - others (5 to 7, 8 + ``EF_THRESHOLDS`` to 15)
      -
      - 0
-     - read as zero, writes ignored with OKAY
+     - read as zero, writes ignored with OKAY while masked and answered
+       SLVERR while the trigger runs
 
 The TDC windows and QMIN apply to both towers of the partition.
 
@@ -254,9 +259,18 @@ AXI4-Lite behaviour
 -------------------
 
 The slave serves one transfer at a time. A write is taken once both its
-address and its data have been received, in either order. When a read and a
-complete write are both waiting at one ``aclk`` edge, the write is served
-first. Responses are OKAY (0b00) or SLVERR (0b10).
+address and its data have been received, in either order: the slave raises
+AWREADY and WREADY together once both valids are high. A request waits from
+the first ``aclk`` edge at which its valid, or both valids of a write, is
+high. When a read and a complete write are both waiting at one ``aclk``
+edge, the write is served first, so a read waits while complete writes keep
+arriving. Responses are OKAY (0b00) or SLVERR (0b10).
+
+An idle slave raises its ready at the first ``aclk`` edge at which a request
+waits and takes it at the next. BVALID or RVALID rises two ``aclk`` cycles
+after the request is taken, four for a table access, and the next request
+is taken at the second ``aclk`` edge after the response handshake at the
+earliest.
 
 .. list-table:: Requests that meet
    :header-rows: 1
@@ -288,4 +302,5 @@ first. Responses are OKAY (0b00) or SLVERR (0b10).
        outputs are unspecified until 24 cycles after it is back in step, and
        no reset is needed
    * - a link one cycle out of phase
-     - its CRC or valid check fails and the crossing is flagged
+     - flagged by its CRC, valid or crossing-number check, unless its codes
+       happen to pass them (Gila-TPG specification, section Link words)

@@ -143,8 +143,10 @@ mismatch when no link is missing and the four crossing numbers are not all
 equal, whether or not a CRC failed. A crossing with any of these faults is flagged: its payload is forced
 to zero (charge, factor and TDC) at the crossbar output register, without a
 change of latency, and the fault is recorded in the status registers. The unit does not
-realign links. A link whose words arrive one cycle out of phase fails its CRC
-or its valid check, and its crossings are flagged.
+realign links. A link one cycle out of phase is flagged only through these
+checks, which its misaligned words pass when the codes of its channels 6 and
+7 happen to equal the crossing number and the CRC (about one crossing in
+65,536 with random codes).
 
 Table banks
 -----------
@@ -388,8 +390,11 @@ follows it, because the slave serves one transfer at a time. The output
 stage also sends zero primitives while the mask itself is set, because
 crossings looked up before the mask rose are still in the partitions for up
 to 18 cycles and could otherwise leave with a configuration written after
-it. Status, the
-error counter and the mask itself can be accessed at any time.
+it. Because the slave takes at most one transfer in 10 core cycles, setting
+the mask, writing and clearing it keep the mask set for at least 20 cycles.
+The output stage takes the mask with word 0, so it zeroes both words of a
+crossing or neither. Status, the error counter and the mask itself can be
+accessed at any time.
 
 The partition's configuration port is a write bus shared by all four
 partitions (``cfg_addr``, ``cfg_wdata``) with a write enable for each

@@ -293,15 +293,18 @@ and the floorplan check.
        platform's layer map: 0 of 285 pins fully drawn, exit status 1
 
 The four-state run has every reset asserted together or ``axi_rst_n``
-first. When ``axi_rst_n`` falls 7 or 8 core cycles after ``rst_n``,
-``tp_valid`` and ``tp_data`` are unknown for one or two cycles after the
-release, because the core reset waits for the AXI slave to be idle, which
-is unknown until ``axi_rst_n`` acts. From any two-state start the reset
-completes as specified. This is a limit of the four-state run, listed here
-as a weakness. The run simulates a copy of the kit's SRAM model that
-declares its memory before the first use and prints nothing at each
-access, because Icarus 13 rejects the original, and behaves as the original
-otherwise.
+first, the order that the Gila-TPG integration notes (section Resets)
+require of a four-state simulation, because the core reset waits for the
+AXI slave to be idle, which is unknown until ``axi_rst_n`` acts. If
+``axi_rst_n`` acts only after the synchronized ``rst_n`` has risen again,
+as when ``rst_n`` is low for 16 cycles and ``axi_rst_n`` falls 12 cycles
+after it, the core reset never asserts in such a simulation, and the AXI
+responses, ``s_axi_rdata`` and ``tp_data`` stay unknown after the resets.
+From any two-state start the reset completes as specified. This is a limit
+of four-state simulation, listed here as a weakness. The run simulates a
+copy of the kit's SRAM model that declares its memory before the first use
+and prints nothing at each access, because Icarus 13 rejects the original,
+and behaves as the original otherwise.
 
 The scan shift simulation proves connectivity and the shift controls, not
 shift timing, and does not simulate capture. No chain passes through the
