@@ -268,8 +268,9 @@ arriving. Responses are OKAY (0b00) or SLVERR (0b10).
 
 An idle slave raises its ready at the first ``aclk`` edge at which a request
 waits and takes it at the next. BVALID or RVALID rises two ``aclk`` cycles
-after the request is taken, four for a table access, and the next request
-is taken at the second ``aclk`` edge after the response handshake at the
+after the request is taken, four for a table access while masked, and one or
+two for a transfer that the core reset refuses, and the next request is
+taken at the second ``aclk`` edge after the response handshake at the
 earliest.
 
 .. list-table:: Requests that meet
