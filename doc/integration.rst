@@ -474,14 +474,19 @@ Open items
 The top is not signed off. Sign-off run ``gila_tpg-signoff-08`` on the
 layout of ``gila_tpg-route-19`` gave SIGNOFF FAIL with 23 checks passed,
 and routing, antenna, DRC, LVS, slack, clocks and electrical failed. Each
-item below stands in ``signoff/pending`` with its figure.
+item below stands in ``signoff/pending`` under the key given. The figures
+here are the release run's, and those of the repair on the routed
+database, which no release has yet been built with, stand in the pending
+rows.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - State
-   * - top-layout
+   * - ``gila_tpg:routing:rules/*``,
+       ``gila_tpg:drc:rule/*``,
+       ``gila_tpg:lvs:shorts``
      - Detailed routing of the top is not clean. It ended after iteration 14
        with 345 violations (228 shorts, 103 metal spacing and 14 cut
        spacing, 198 of them on ``met1`` and 130 on ``met2``), 82 of them in
@@ -491,13 +496,13 @@ item below stands in ``signoff/pending`` with its figure.
        29 of ``m2.2``) and 51 LVS shorts. Among them ``VDD`` is joined to
        ``VSS`` through the router's ``met1`` shorts to the supply rails
        (``gila_tpg-signoff-08``).
-   * - top-antenna
+   * - ``gila_tpg:antenna:nets``
      - The antenna repair after global routing left 21 violating nets with
        2,959 diodes and 1,637 jumpers, and after detailed routing 487 nets
-       break the antenna rule (``gila_tpg-signoff-08``). The repair after
-       detailed routing is held back, because the router then starts again
-       from its first iteration.
-   * - top-hold
+       break the antenna rule (``gila_tpg-signoff-08``). On ``main`` the
+       fast session of the repair on the routed database puts a diode
+       beside each input that breaks the rule on the routed wires.
+   * - ``gila_tpg:slack:setup/func/ss_100C_1v60``
      - Setup is -0.161 ns at ss on 9 of 9,890 endpoints of the crossbar's
        selection stage (``u_read0/entry_b[0]`` to
        ``u_crossbar/slot_half[151]``), and hold is met at every corner and
@@ -507,7 +512,9 @@ item below stands in ``signoff/pending`` with its figure.
        same stage with hold met (+0.031 ns), 70 routing markers, 14 DRC
        markers and 12 LVS shorts (trial ``gila_tpg-eco-14``, run record
        ``eco-08``). No release has yet been built with it.
-   * - top-clock-slew
+   * - ``gila_tpg:clocks:slew/*``,
+       ``gila_tpg:electrical:slew/*``,
+       ``gila_tpg:electrical:capacitance/*``
      - 40 register clock pins are over 150 ps at tt, worst 261 ps on
        ``u_crossbar/slot_half[219]``. 631 data pins are over 1 ns of slew
        at ss, worst 1.636 ns on ``u_bank5/u_sram/addr1[5]``, and 3 are over
@@ -515,9 +522,6 @@ item below stands in ``signoff/pending`` with its figure.
        the routed database splitting the heavy register clock nets, 2
        register clock pins stay over 150 ps (242 ps worst), and 556 data
        pins over 1 ns (trial ``gila_tpg-eco-14``, run record ``eco-08``).
-   * - top-port-skew
-     - Fixed. Every register on a port path stands within 500 ps of the
-       core's mean at ss, the farthest at 0.448 ns (``gila_tpg-signoff-08``).
    * - flat-timing
      - Flat timing with sign-off's parasitics fails on the final netlists of
        ``gila_tpg-route-19`` with setup -0.161 ns at slow in ``func`` (9
@@ -536,31 +540,7 @@ item below stands in ``signoff/pending`` with its figure.
      - The read path misses the estimated slow view on 15 of 16 ports,
        worst -3.314 ns on bank 2 port 1 (``gila_tpg-route-19``, section
        SRAM banks). The banks' clock order holds at both corners.
-   * - scan-shift
-     - Passes on the final netlists of ``gila_tpg-route-19`` and
-       ``tower_pair-signoff-09``, whose top route is not clean. The
-       four-state simulation of the RTL passes.
-   * - targets
-     - Passes on ``gila_tpg-signoff-08`` and ``tower_pair-signoff-09``,
-       with a static drop over both levels of 0.054% on ``VDD`` and 0.055%
-       on ``VSS``, channels of 40.00 um at most and 82,362 cells as placed
-       (1.11 of the estimate).
    * - handoff-views
      - The views come from ``gila_tpg-route-19`` and
        ``gila_tpg-signoff-08`` and from ``tower_pair-signoff-09``, the
        release run's build. The top's views are not signed off.
-   * - make-signoff
-     - The release run at ``fbd34ba`` (run record ``release-1.0``) built
-       both levels to GDS from an empty build folder and ran sign-off at
-       both levels and the project's checks. The partition signs off and
-       passes its release bars (``tower_pair-release-05``), and the top
-       does not (``gila_tpg-signoff-08``, ``gila_tpg-release-01``).
-   * - top-record
-     - ``runs/signoff.csv`` holds the top's figures of sign-off run
-       ``gila_tpg-signoff-08`` (SIGNOFF FAIL), made with ``--record``.
-   * - top-congestion, top-crossings, top-spef-names, top-pin-metal
-     - Fixed, and kept until the top is signed off. The global route of
-       ``gila_tpg-route-19`` has no overflow after 47 of its 50 rip-up
-       iterations, the crossings, parasitics, power and IR checks pass in
-       ``gila_tpg-signoff-08``, and every signal pin of both levels' GDS is
-       drawn in metal.

@@ -95,3 +95,6 @@ gila_tpg-eco-16,gila_tpg,routed-database repair in the same make (slow session: 
 gila_tpg-signoff-09,gila_tpg,sign-off of eco-16 in the clean clone (SIGNOFF FAIL 22 passed; failed routing antenna drc lvs slack clocks electrical levels record: 70 routing markers; 17 DRC; 17 LVS shorts; 521 antenna nets; 3 register clock pins over 150 ps),-1.262,27.73,0.023,0,70,,49fedbd
 tower_pair-signoff-10,tower_pair,sign-off of the partition built by make gila_tpg-final in the clean clone with the top's router settings (SIGNOFF FAIL 28 passed; failed antenna: 6 nets),0.073,0.000,0.076,0,0,,49fedbd
 gila_tpg-ant-04,gila_tpg,trial: a second slow session on ant-03's layout with antenna diodes (137) and 3 sites of padding for the 18 cells at ant-03's 45 router markers (247 nets routed again; 232 violations after iteration 14; 92 antenna nets; sign-off SIGNOFF FAIL 21 passed: 226 routing markers; 35 DRC; 24 LVS shorts; hold +0.026 ns),-0.016,0.031,0.026,0,232,,57c7486
+tower_pair-signoff-11,tower_pair,sign-off in make signoff at cdf8925 at 12 threads (SIGNOFF PASS 28 passed; the partition's own antenna repair ran),0.072,0.000,0.077,0,0,,cdf8925
+gila_tpg-route-21,gila_tpg,detailed routing in the same make signoff (345 violations after iteration 14 in 2 h 18 min at 12 threads; 93857 after iteration 0 as in route-19),,,,0,345,,cdf8925
+gila_tpg-eco-17,gila_tpg,routed-database repair in the same make signoff: slow session (10 clock nets split; 140 violations after iteration 14; setup +0.090 ns and hold +0.051 ns at ss on its own estimate); the fast session was still routing when this row was written,0.090,,0.051,0,140,,cdf8925
