@@ -97,4 +97,5 @@ tower_pair-signoff-10,tower_pair,sign-off of the partition built by make gila_tp
 gila_tpg-ant-04,gila_tpg,trial: a second slow session on ant-03's layout with antenna diodes (137) and 3 sites of padding for the 18 cells at ant-03's 45 router markers (247 nets routed again; 232 violations after iteration 14; 92 antenna nets; sign-off SIGNOFF FAIL 21 passed: 226 routing markers; 35 DRC; 24 LVS shorts; hold +0.026 ns),-0.016,0.031,0.026,0,232,,57c7486
 tower_pair-signoff-11,tower_pair,sign-off in make signoff at cdf8925 at 12 threads (SIGNOFF PASS 28 passed; the partition's own antenna repair ran),0.072,0.000,0.077,0,0,,cdf8925
 gila_tpg-route-21,gila_tpg,detailed routing in the same make signoff (345 violations after iteration 14 in 2 h 18 min at 12 threads; 93857 after iteration 0 as in route-19),,,,0,345,,cdf8925
-gila_tpg-eco-17,gila_tpg,routed-database repair in the same make signoff: slow session (10 clock nets split; 140 violations after iteration 14; setup +0.090 ns and hold +0.051 ns at ss on its own estimate); the fast session was still routing when this row was written,0.090,,0.051,0,140,,cdf8925
+gila_tpg-eco-17,gila_tpg,routed-database repair in the same make signoff: slow session (10 clock nets split; 140 violations after iteration 14; setup +0.090 ns and hold +0.051 ns at ss on its own estimate) then fast session (602 antenna diodes; 211 outside their nets' guides; 236 violations after iteration 14),0.090,,0.051,0,236,,cdf8925
+gila_tpg-signoff-10,gila_tpg,sign-off in the same make signoff (SIGNOFF FAIL 23 passed; failed routing on 80 shorts between nets; open antenna drc lvs slack clocks electrical: 225 routing markers; 37 DRC; 37 LVS shorts; 109 antenna nets; 2 register clock pins over 150 ps; 540 data pins over 1 ns at ss),-0.085,0.224,0.020,0,225,,cdf8925

@@ -4,18 +4,18 @@ gila_tpg,bench_cycles,9754
 gila_tpg,bench_cycles_per_crossing,2
 gila_tpg,bench_traffic_end_ns,120837
 gila_tpg,bench_traffic_start_ns,82237
-gila_tpg,cell_area_um2,417728
+gila_tpg,cell_area_um2,421173
 gila_tpg,core_area_um2,7.44705e+06
 gila_tpg,die_area_um2,7.44746e+06
 gila_tpg,excepted_endpoints,0
 gila_tpg,exceptions,4
-gila_tpg,hold_slack_ns,0.016375
+gila_tpg,hold_slack_ns,0.019955
 gila_tpg,period_ns,12.475
-gila_tpg,power_mw,221.213
-gila_tpg,setup_slack_ns,-0.160655
+gila_tpg,power_mw,221.597
+gila_tpg,setup_slack_ns,-0.085125
 gila_tpg,synth_cells,21061
 gila_tpg,timed_endpoints,19998
-gila_tpg,wire_length_um,4.75161e+06
+gila_tpg,wire_length_um,4.77554e+06
 tower_pair,bench_bank_latency_cycles,7
 tower_pair,bench_cycles,9754
 tower_pair,bench_cycles_per_crossing,2

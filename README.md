@@ -98,15 +98,17 @@ router far above its count without them (run record `eco-08`) and the
 second lost setup or overflowed the global route (run records `cts-02`,
 `cts-03`).
 
-Each item that the top's sign-off fails stands in `signoff/pending` under
-its sign-off key (`gila_tpg:CHECK:ITEM`), with its figure and cause, and
-each miss of the project's own checks under the check's name. The top's
-figures there are those of trial `gila_tpg-ant-03`, whose layout the
-repair's two sessions made in their present form (run record `eco-09`):
-42 routing markers, 2 DRC markers, 8 LVS shorts, 125 antenna nets, setup
--0.051 ns at ss on 3 endpoints, 2 register clock pins over 150 ps, 540
-data pins over 1 ns of slew at ss and 5 over their capacitance limit, with
-hold met.
+`make signoff` at commit `cdf8925`, at 12 threads, built the partition in
+14 min and the top in 6 h 1 min (run record `make-signoff-01`). The partition gives SIGNOFF PASS
+(`tower_pair-signoff-11`). The top's sign-off (`gila_tpg-signoff-10`)
+passes 23 checks, hold among them (+0.020 ns), and fails routing, antenna,
+DRC, LVS, slack, clocks and electrical: 225 routing markers and 80 shorts
+between nets, 37 DRC markers, 37 LVS shorts, 109 antenna nets, setup
+-0.085 ns at ss on 5 endpoints, 2 register clock pins over 150 ps (229 ps),
+540 data pins over 1 ns of slew at ss and 4 over their capacitance limit.
+Each of these items stands in `signoff/pending` under its sign-off key
+(`gila_tpg:CHECK:ITEM`) with its figure and cause, and each miss of the
+project's own checks under the check's name.
 
 The project's own checks are written and were each seen to fail on a bad
 input: the scan shift simulation (`scripts/scan_shift.sh`), the four-state
