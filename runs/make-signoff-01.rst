@@ -30,6 +30,20 @@ Time and results
    * - scan shift, four-state
      - 8.1, 0.2
      - pass
+   * - flat timing
+     - 7.2
+     - fails on setup at ss in ``func``, -0.085 ns on 5 endpoints, TNS
+       -0.224 ns, flat and through the partitions' views alike
+   * - targets, pin metal of both levels
+     - 0.05, 2.9
+     - pass
+   * - read path, bank clock order
+     - 1.0, 1.0
+     - the read path misses the estimated slow view on 15 of 16 ports,
+       worst -3.361 ns on bank 2 port 1; the clock order passes
+   * - hand-off
+     - 0.4
+     - views written
 
 The detailed route began at 93,857 violations after iteration 0 and ended
 at 345 after iteration 14, as in the release run's ``gila_tpg-route-19``
@@ -40,9 +54,11 @@ at 140 violations, as in trial ``gila_tpg-eco-14s``. The fast session put
 router ended at 236, where trial ``gila_tpg-ant-03`` had ended at 45 from
 a layout with 82.
 
-The steps after the four-state simulation (flat timing, targets, pin metal,
-read path, bank clock order and the hand-off) were still running when this
-record was written, and their results are not in it.
+The count line reads ``signoff: 11 passed, 3 failed``: the top's sign-off,
+flat timing and the read path on the estimated slow view fail, as in the
+release run. The read path took one minute because the estimated slow view
+had been made beforehand in the same build folder, by the same generator
+(``scripts/sram_slow_view.tcl``), while the top was being built.
 
 Sign-off of the top
 -------------------
